@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by readers who had no part in it. Each finding below was worked through a
+concrete case, and the plan was corrected. The last column names the test or
+run that shows the fix. A second reading of the plan added the findings
+numbered S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With a read-to-write distance of 2, a vector that reads row 33 of
+       macro 0 in cycle T, followed by a vector that reads row 0 of macro 0
+       in T+2, meets the write of row 33 there. Gaps of 1 or 4 cycles
+       collide for any distance of 2 modulo 3
+     - high
+     - A vector starts in the cycle after the previous vector's last read or
+       once all of its writes are done
+     - Covariance unit bench with gaps of 1, 4 and 6 cycles, every entry
+       against the formula, and the assertion in the covariance unit
+   * - R2
+     - A path half a lag off the grid rotates from block to block, so a
+       coherent sum over 25.5 blocks is 35 dB low and the interferer is
+       reported absent
+     - high
+     - Tap power (I squared plus Q squared) is accumulated. Whole-lag offsets
+       are removed before the IDFT
+     - Bench run ``halflag``, bit-exact, with the half-lag tap power within
+       4 dB of the on-grid one, and the model test of the same claim
+   * - R3
+     - A partial last block misaligns a streaming IDFT, and the last block
+       of an occasion stays in the delay lines and is added to the next one
+     - medium
+     - Padding to whole blocks with zero products, flush before the drain,
+       valid bits on products and IDFT outputs
+     - Bench runs ``b2b`` (two one-symbol occasions back to back) and
+       ``multi`` (a partial-band symbol)
+   * - R4
+     - A ring reset alone returns the PLL configuration to reset values
+       while the PLL is locked
+     - high
+     - Only core_rst_n resets the PLL registers. PLL_MULT writes are refused
+       while the PLL is enabled, scan_mode holds it disabled, and loss of
+       lock asserts the core reset
+     - Bench run with ring_rst_n alone in mid-traffic and an assertion that
+       no PLL pin changes while LOCK is high, and a loss-of-lock run
+   * - R5
+     - Resetting one side of an asynchronous FIFO moves its Gray pointer by
+       several bits at once, so the reader can see a phantom entry
+     - medium
+     - The reset is passed to the other side, which stops. Both pointers
+       clear only once both sides are in reset, and the dispatch count
+       restarts at each symbol's first beat
+     - Bench runs with each reset asserted in every cycle around a pointer
+       update, the stream after it against the model
+   * - R6
+     - In shift, the port clocks kept their own ports while the scan ports
+       were timed on scan_clk, so chain ends were cross-clock paths and
+       shift hold was never checked
+     - medium
+     - Each port clock has its own test mux, and every domain runs on
+       scan_clk in shift
+     - Sign-off timing in the shift mode, and the scan shift simulation
+   * - R7
+     - The kit has no clock-mux cell for the bypass
+     - low
+     - The clock mux wrapper is an AO22 with an inverted select, kept from
+       optimization
+     - Bypass-mux distance check and insertion-delay measurement
+   * - R8
+     - At W = 480 um and H = 300 um the top region cannot hold its seven
+       macros in two rows of 84 um macros with halos
+     - high
+     - H is the larger of the partitions' need and the top region's need,
+       first W = 512 um and H = 320 um
+     - Floorplan check on the placed top
+   * - R9
+     - The partition's corner clock pin needs about 370 ps of tree against
+       280 ps budgeted
+     - medium
+     - Split 45 / 170 / 365 ps with 60 ps left, and the top's sinks balanced
+       to the routed partition's latency
+     - Insertion-delay script on the flat extracted layout at every corner
+   * - R10
+     - Mirrored partitions turn their macros into MX and R180, which an
+       R0-or-MY rule fails
+     - medium
+     - Macros and partitions take R0, MX, MY or R180, never a quarter turn,
+       and mirrored partitions sit on the routing tracks
+     - Floorplan check on orientations and pin tracks
+   * - R11
+     - Neither level counts the drop along the partitions' M5 straps, so
+       both can pass while the flat drop exceeds 2.5%
+     - medium
+     - The partition's IR run is fed where the top's via stacks land, and
+       the project's flat IR sum adds both levels
+     - Partition sign-off IR run with those feed points, flat IR sum
+   * - S1
+     - Products reach the PRB-pair averaging before any timing-offset
+       correction. At an offset of 5 lags the pair average has a gain of
+       0.067 and the covariance is 23 dB low, and a model written from the
+       plan agrees with the wrong hardware
+     - high
+     - The offset is removed by a lag ramp on the phase before the multiply,
+       so both the tap profile and the covariance see aligned products. The
+       window extractor keeps only a residual cyclic shift
+     - Bench run ``offset`` (offsets of 5 and 16 lags) and the model test
+       that the covariance is within 1 dB of an aligned path
+   * - S2
+     - An s_axis reset alone in the middle of a two-symbol occasion left the
+       symbol count and sums in place, so the next occasion's first symbol
+       was taken as the old one's second
+     - high
+     - An s_axis reset aborts an occasion whose input is incomplete: nothing
+       is sent, STATUS.ABORTED is set, and the next symbol start begins a
+       new occasion
+     - Bench reset run with s_axis_aresetn alone mid-occasion, then an
+       occasion checked against the model
+   * - S3
+     - Ring accesses to the core had no outcome while clk_core was stopped
+       or an occasion was running, so a store load could hang the ring or
+       be silently incomplete
+     - high
+     - Every access ends with a status (DONE, BUSY, DOWN, LOCKED, ERROR,
+       INCOMPLETE, NODE_BUSY). PLL registers are served without the core,
+       and CTRL.HOLD keeps new occasions out during an update
+     - Bench ring run that provokes every status code
+   * - S4
+     - 32-bit sums wrapped at ordinary levels: a half-scale matched path in a
+       4-symbol occasion wraps the covariance diagonal to 0
+     - high
+     - The result scale rounds 18 bits off each tap power and 9 bits off each
+       covariance term, which bounds every sum below its width
+     - Bench run ``fullscale`` and the model's bound tests
+   * - S5
+     - A core reset withdrew m_axis_tvalid before the beat was accepted
+     - medium
+     - The m_axis output register is reset only by m_axis_aresetn and holds
+       an offered beat until accepted. A receiver discards an unfinished
+       record at the next tuser
+     - Bench reset run with core_rst_n alone while m_axis_tready is low
+   * - S6
+     - In scan mode, loss of lock held the core in reset, so capture could
+       not test the top's core logic
+     - medium
+     - The core reset term is core_rst_n and (lock or scan_mode)
+     - Scan simulation with a capture cycle
