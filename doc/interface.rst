@@ -456,7 +456,7 @@ reset must stay asserted for the outcome below.
    * - Reset
      - Minimum length
      - Outcome when asserted alone
-   * - core_rst_n (or loss of lock)
+   * - core_rst_n
      - 40 ns
      - The core logic and partitions return to idle, and any occasion is
        lost. PLL_CTRL and PLL_MULT return to reset values, so the PLL stops
@@ -464,6 +464,11 @@ reset must stay asserted for the outcome below.
        is up. A result beat already offered on m_axis stays until accepted,
        and then no further beat of that record is sent. A core access in
        progress gets INCOMPLETE
+   * - Loss of PLL lock
+     - none
+     - The core reset is asserted with the same outcome as core_rst_n, but
+       PLL_CTRL and PLL_MULT keep their values. The PLL stays enabled, and
+       the core reset is released once the PLL has locked again
    * - s_axis_aresetn
      - 4 s_axis_aclk cycles
      - The ingress FIFO is emptied, and s_axis_tready is low until both
