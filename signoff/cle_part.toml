@@ -25,3 +25,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Partition port budgets, from the budget record
+[[timing.port]]
+name = ["rst_n", "smp_*", "seq_*", "cfg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ret_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
