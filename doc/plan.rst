@@ -131,8 +131,10 @@ Memories
    * - Sequence store
      - cle_top
      - 4 x fakeram_256x128
-     - Macro i holds hypotheses 2i and 2i+1, 16 phases of 8 bits a row,
-       written over the register ring while idle
+     - Macro h mod 4 holds hypothesis h at rows (h div 4) x 128 +
+       k div 16, 16 phases of 8 bits a row, so the two lanes' hypotheses
+       2g and 2g+1 lie in different macros and are read in one cycle.
+       Written over the register ring while idle
    * - Covariance
      - cle_top
      - 3 x fakeram7_256x256
