@@ -1,0 +1,166 @@
+# Shakuhachi-cle build
+
+SHELL := bash
+BUILD ?= build
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# Pictures and checks read the placed DEF in OpenROAD
+VIEWER_EXE ?= openroad
+VIEWER_CMD = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_splash
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_BUILD := $(abspath $(BUILD))/flow
+
+# Standard cells of one corner (SS, TT or FF), in all three thresholds
+corner_libs = $(foreach vt,R L SL,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
+
+# Cells kept out of the netlist
+# Flops without a scan twin and latches go, and so do the sizes that crowd pins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
+# Layout takes the same list in place of the platform's, which bars the scan
+# flops and clock gates that the design needs. It goes on make's command line,
+# since the platform's setting would replace one in the level's config.mk.
+LAYOUT_DONT_USE := $(DONT_USE)
+
+# Sources
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+PLL_STUB := $(wildcard views/cle_pll.v)
+
+# Functional constraints, with a stand-in under the build folder until the project's own exist
+# They may source the sign-off helpers, which synthesis is allowed to read.
+SDC_HELPERS := /opt/signoff
+level_sdc = $(firstword $(wildcard constraints/$(1)_func.sdc constraints/$(1).sdc) $(FLOW_BUILD)/sdc/$(1).sdc)
+PART_SDC := $(call level_sdc,cle_part)
+TOP_SDC := $(call level_sdc,cle_top)
+
+# PLL views, with the same fallback
+PLL_LEF := $(firstword $(wildcard views/cle_pll.lef) $(FLOW_BUILD)/views/cle_pll.lef)
+pll_lib = $(firstword $(wildcard views/cle_pll_$(1).lib) $(FLOW_BUILD)/views/cle_pll_$(1).lib)
+
+PART_DIR := $(FLOW_BUILD)/cle_part
+TOP_DIR := $(FLOW_BUILD)/cle_top
+PART_RESULTS := $(PART_DIR)/results/asap7/cle_part/base
+TOP_RESULTS := $(TOP_DIR)/results/asap7/cle_top/base
+PART_VIEWS := $(PART_DIR)/views
+LANES ?= 2
+
+.PHONY: synth-part synth-top place-part place-top views-part floorplan-check pictures
+
+# Synthesis
+synth-part: $(PART_DIR)/synth/cle_part.v
+synth-top: $(TOP_DIR)/synth/cle_top.v
+
+$(PART_DIR)/synth/cle_part.v: $(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	DESIGN_NAME=cle_part SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIB_FILES="$(call corner_libs,SS)" SYNTH_MACRO_LIB_FILES="$(LIB_DIR)/fakeram_256x128.lib" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE_DIRS="rtl" SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_BLACKBOXES="" SYNTH_SOURCES="$(RTL_FILES)" SDC_FILE=$(PART_SDC) SYNTH_SDC_DIRS=$(SDC_HELPERS) \
+	SYNTH_KEEP_CELLS="*u_icg*" \
+	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# The partition is a black box here; its placed view gives the arcs when it exists.
+$(TOP_DIR)/synth/cle_top.v: $(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
+	SYNTH_MACRO_LIB_FILES="$(SRAM_LIBS) $(call pll_lib,ss) $(wildcard $(PART_VIEWS)/cle_part_ss.lib)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE_DIRS="rtl" SYNTH_PARAMETERS="" \
+	SYNTH_BLACKBOXES="cle_part cle_pll" SYNTH_SOURCES="$(RTL_FILES) $(PLL_STUB)" SDC_FILE=$(TOP_SDC) SYNTH_SDC_DIRS=$(SDC_HELPERS) \
+	SYNTH_KEEP_CELLS="*clock_mux.u_* *u_icg*" \
+	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout through placement
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+ORFS_PART = $(ORFS) DESIGN_CONFIG=$(abspath flow/cle_part/config.mk) WORK_HOME=$(PART_DIR) \
+  SYNTH_NETLIST_FILES=$(PART_DIR)/synth/cle_part.v SDC_FILE=$(abspath $(PART_SDC))
+
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/cle_top/config.mk) WORK_HOME=$(TOP_DIR) \
+  SYNTH_NETLIST_FILES=$(TOP_DIR)/synth/cle_top.v SDC_FILE=$(abspath $(TOP_SDC)) \
+  PART_VIEWS=$(PART_VIEWS) PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(call pll_lib,ss))
+
+# Hand the netlist over as the flow's synthesis result, so that no stage is redone
+# Timing is repaired once after detailed placement, and the repaired database becomes the placement.
+define orfs_place
+	$(4) clean_synth clean_floorplan clean_place
+	mkdir -p $(2)
+	cp $(1) $(2)/1_2_yosys.v
+	cp $(3) $(2)/1_2_yosys.sdc
+	$(4) -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc place
+	$(4) -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc place_repair_timing
+	cp $(2)/3_6_place_repair_timing.odb $(2)/3_place.odb
+	ODB_FILE=$(2)/3_place.odb DEF_FILE=$(2)/3_place.def $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl
+endef
+
+place-part: $(PART_RESULTS)/3_place.def
+place-top: $(TOP_RESULTS)/3_place.def
+
+$(PART_RESULTS)/3_place.def: $(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_part/config.mk \
+    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+	$(call orfs_place,$<,$(PART_RESULTS),$(PART_SDC),$(ORFS_PART))
+
+$(TOP_RESULTS)/3_place.def: $(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
+    flow/floorplan_top.tcl flow/pdn_top.tcl flow/bumps_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib
+	$(call orfs_place,$<,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
+
+# Partition views from placement, one corner a session
+# Views are written without the ports' driving cells, which the top supplies itself.
+PART_VIEWS_SDC := $(firstword $(wildcard constraints/cle_part_views.sdc) $(PART_VIEWS)/cle_part.views.sdc)
+views-part: $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_tt.lib $(PART_VIEWS)/cle_part_ff.lib
+
+$(PART_VIEWS)/cle_part.views.sdc: $(PART_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(PART_VIEWS)/cle_part_%.lib: $(PART_RESULTS)/3_place.def $(PART_VIEWS_SDC) flow/views_part.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z)) $(LIB_DIR)/fakeram_256x128.lib" \
+	VIEW_DB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(abspath $(PART_VIEWS_SDC)) VIEW_DIR=$(PART_VIEWS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEF="" \
+	$(PNR_CMD) -threads $(NUM_CORES) flow/views_part.tcl 2>&1 | tee $(PART_VIEWS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PART_VIEWS)/cle_part.lef: $(PART_RESULTS)/3_place.def $(PART_VIEWS_SDC) flow/views_part.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER="" VIEW_LIBS="$(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib" \
+	VIEW_DB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(abspath $(PART_VIEWS_SDC)) VIEW_DIR=$(PART_VIEWS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEF=$@ \
+	$(PNR_CMD) -threads $(NUM_CORES) flow/views_part.tcl 2>&1 | tee $(PART_VIEWS)/views_lef.log; test $${PIPESTATUS[0]} -eq 0
+
+# Floorplan and scan targets
+CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_EXE) -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+floorplan-check: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	CHECK_LEVEL=cle_part CHECK_DEF=$(PART_RESULTS)/3_place.def CHECK_CONFIG=flow/cle_part/config.mk \
+	CHECK_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" $(CHECK)
+	CHECK_LEVEL=cle_top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_CONFIG=flow/cle_top/config.mk \
+	CHECK_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
+	$(CHECK)
+
+# Pictures of the placed levels, reduced to a few colours for runs/
+pictures: runs/cle_part_place.png runs/cle_top_place.png
+
+runs/%_place.png: $(FLOW_BUILD)/%_place.png
+	magick $< -resize 640x640 -colors 32 -strip $@
+
+$(FLOW_BUILD)/cle_part_place.png: $(PART_RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
+$(FLOW_BUILD)/cle_top_place.png: $(TOP_RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl

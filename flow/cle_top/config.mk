@@ -1,0 +1,72 @@
+# Top level cle_top
+
+export DESIGN_NAME = cle_top
+export DESIGN_NICKNAME = cle_top
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Netlist and libraries
+# PART_VIEWS, PLL_LEF and PLL_LIB come from the Makefile.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PART_VIEWS)/cle_part.lef $(PLL_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(PART_VIEWS)/cle_part_ss.lib $(PLL_LIB)
+
+# Outline
+# A W x H rectangle with W = 1.6 H, less its northeast corner of 0.4 W x 0.45 H.
+export TOP_HEIGHT ?= 368
+export TOP_CORE_MARGIN ?= 0
+top_width := $(shell echo "1.6 * $(TOP_HEIGHT)" | bc)
+notch_x := $(shell echo "0.6 * $(top_width)" | bc)
+notch_y := $(shell echo "0.55 * $(TOP_HEIGHT)" | bc)
+inset = $(shell echo "$(1) - $(TOP_CORE_MARGIN)" | bc)
+export DIE_AREA = 0 0 $(top_width) 0 $(top_width) $(notch_y) $(notch_x) $(notch_y) \
+  $(notch_x) $(TOP_HEIGHT) 0 $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) $(call inset,$(top_width)) $(TOP_CORE_MARGIN) \
+  $(call inset,$(top_width)) $(call inset,$(notch_y)) $(call inset,$(notch_x)) $(call inset,$(notch_y)) \
+  $(call inset,$(notch_x)) $(call inset,$(TOP_HEIGHT)) $(TOP_CORE_MARGIN) $(call inset,$(TOP_HEIGHT))
+
+# Floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan_top.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TOP_CHANNEL ?= 12
+export TOP_PLL_KEEPOUT ?= 10
+export TOP_PLL_BLOCKAGE_INSET ?= 0.3
+export TOP_MUX_BOX ?= 6
+export TOP_BYPASS_MUX_REACH = 30
+export TOP_COVARIANCE_WEST_CHANNEL ?= 18
+export TOP_STORE_WEST_CHANNEL ?= 14
+export TOP_STORE_PAIR_CHANNEL ?= 20
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps_top.tcl
+export TOP_M5_STRAP_PITCH ?= 10.8
+export TOP_M8_STRAP_WIDTH ?= 1.6
+export TOP_M8_STRAP_PITCH ?= 12.8
+export TOP_M9_STRAP_WIDTH ?= 1.6
+export TOP_M9_STRAP_PITCH ?= 6.4
+# Bumps of 16 um, 50 um apart on each rail, dropped 1.3% at 1.6 W/mm2, and the
+# drop grows with density times pitch squared. The partitions draw about
+# 4 W/mm2 (121 mW at TT on 0.030 mm2), so 1.8% needs 50 * sqrt(1.8 / 1.3 * 1.6 / 4)
+# = 37 um, taken down to 36 um.
+export TOP_BUMP_SIZE ?= 16
+export TOP_BUMP_PITCH ?= 36
+
+# Placement
+export SLVT_LIMIT = 32
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_MAP = clk_core:16:1 s_axis_aclk:17:1 m_axis_aclk:18:1 ring_clk:19:1
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
+export PLACE_DENSITY ?= 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export TNS_END_PERCENT = 100

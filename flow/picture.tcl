@@ -1,0 +1,21 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw cells, macros and pins, without the supply wires
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/names" visible true
+  gui::fit
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} false
+exit
