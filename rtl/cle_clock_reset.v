@@ -1,0 +1,126 @@
+// Clocks and resets
+module cle_clock_reset (
+    input  wire       pll_clk,
+    input  wire       pll_lock,
+    input  wire       scan_clk,
+    input  wire       scan_mode,
+    input  wire       s_axis_aclk,
+    input  wire       m_axis_aclk,
+    input  wire       ring_clk,
+    input  wire       core_rst_n,
+    input  wire       s_axis_aresetn,
+    input  wire       m_axis_aresetn,
+    output wire       clk_core,
+    output wire       s_clk,
+    output wire       m_clk,
+    output wire       r_clk,
+    output reg        core_reset_n,
+    output reg        engine_rst_n,
+    output reg  [3:0] part_rst_n,
+    output reg        s_reset_n,
+    output wire       s_core_up,
+    output reg        m_reset_n,
+    output wire       m_core_up,
+    output wire       r_core_up,
+    output wire       r_pll_reset_n
+);
+
+    wire core_arst_n;
+    wire core_sync_n;
+    wire s_core_sync_n;
+    wire m_core_sync_n;
+
+    (* keep *) reg       engine_stage_n;
+    (* keep *) reg [3:0] part_stage_n;
+
+    // Clock selection for scan
+    cle_clock_mux u_core_clock_mux (
+        .clk_a(pll_clk),
+        .clk_b(scan_clk),
+        .sel(scan_mode),
+        .clk_out(clk_core)
+    );
+
+    cle_clock_mux u_s_clock_mux (
+        .clk_a(s_axis_aclk),
+        .clk_b(scan_clk),
+        .sel(scan_mode),
+        .clk_out(s_clk)
+    );
+
+    cle_clock_mux u_m_clock_mux (
+        .clk_a(m_axis_aclk),
+        .clk_b(scan_clk),
+        .sel(scan_mode),
+        .clk_out(m_clk)
+    );
+
+    cle_clock_mux u_ring_clock_mux (
+        .clk_a(ring_clk),
+        .clk_b(scan_clk),
+        .sel(scan_mode),
+        .clk_out(r_clk)
+    );
+
+    // Core reset source
+    assign core_arst_n = core_rst_n & (pll_lock | scan_mode);
+
+    cle_reset_sync u_core_reset_sync (
+        .clk(clk_core),
+        .arst_n(core_arst_n),
+        .rst_n(core_sync_n)
+    );
+
+    // Core reset tree
+    always @(posedge clk_core) begin
+        core_reset_n <= core_sync_n;
+        engine_stage_n <= core_reset_n;
+        engine_rst_n <= engine_stage_n;
+        part_stage_n <= {4{core_reset_n}};
+        part_rst_n <= part_stage_n;
+    end
+
+    // Core reset seen from the AXI sides. The core reset source stops each
+    // side at once, so that neither port takes a transfer after the core reset
+    // has started, and the synchronizer output, passed to the side's own
+    // clock, releases it. The FIFO hand-over then keeps the side stopped until
+    // the core side has come back.
+    cle_sync u_s_core_sync (
+        .clk(s_clk),
+        .d(core_sync_n),
+        .q(s_core_sync_n)
+    );
+
+    cle_sync u_m_core_sync (
+        .clk(m_clk),
+        .d(core_sync_n),
+        .q(m_core_sync_n)
+    );
+
+    assign s_core_up = s_core_sync_n & core_arst_n;
+    assign m_core_up = m_core_sync_n & core_arst_n;
+
+    // Core state seen from the ring
+    cle_sync u_ring_core_sync (
+        .clk(r_clk),
+        .d(core_sync_n),
+        .q(r_core_up)
+    );
+
+    // PLL register reset from core_rst_n alone
+    cle_reset_sync u_pll_reset_sync (
+        .clk(r_clk),
+        .arst_n(core_rst_n),
+        .rst_n(r_pll_reset_n)
+    );
+
+    // Port resets for the FIFO hand-over
+    always @(posedge s_clk) begin
+        s_reset_n <= s_axis_aresetn;
+    end
+
+    always @(posedge m_clk) begin
+        m_reset_n <= m_axis_aresetn;
+    end
+
+endmodule

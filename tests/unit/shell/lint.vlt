@@ -1,0 +1,8 @@
+`verilator_config
+// scan_in[19:16] feed the top's own chains, which the flow stitches after synthesis
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/cle_top.v" -match "*scan_in*"
+// The kit's models carry a time unit and the RTL leaves it to the simulator
+lint_off -rule TIMESCALEMOD
+// The PLL is a black box, and its view declares the ports alone
+lint_off -rule UNDRIVEN -file "*/views/cle_pll.v"
+lint_off -rule UNUSEDSIGNAL -file "*/views/cle_pll.v"
