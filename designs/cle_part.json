@@ -15,7 +15,8 @@
     "rtl/cle_tap_power.v",
     "rtl/cle_tap_profile.v",
     "rtl/cle_sram_256x128.v",
-    "rtl/cle_clock_gate.v"
+    "rtl/cle_clock_gate.v",
+    "rtl/cle_reset_sync.v"
   ],
   "inc": [
     "rtl"
@@ -46,7 +47,6 @@
       "rtl/cle_engine.v",
       "rtl/cle_ingress.v",
       "rtl/cle_prb_average.v",
-      "rtl/cle_reset_sync.v",
       "rtl/cle_ring_node.v",
       "rtl/cle_seq_store.v",
       "rtl/cle_sequencer.v",

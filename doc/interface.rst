@@ -460,8 +460,9 @@ reset must stay asserted for the outcome below.
      - 40 ns
      - The core logic and partitions return to idle, and any occasion is
        lost. PLL_CTRL and PLL_MULT return to reset values, so the PLL stops
-       until firmware enables it again. s_axis_tready is low until the core
-       is up. A result beat already offered on m_axis stays until accepted,
+       until firmware enables it again. s_axis_tready falls within 3
+       s_axis_aclk cycles and stays low until the core is up. Beats taken
+       in those cycles are dropped. A result beat already offered on m_axis stays until accepted,
        and then no further beat of that record is sent. A core access in
        progress gets INCOMPLETE
    * - Loss of PLL lock

@@ -39,8 +39,19 @@ module cle_chunk_buffer (
         end
     endgenerate
 
+    // Arm the checks once a reset has acted
+    // A random start leaves state unreset for the first edges. The flag
+    // serves the assertions alone, so synthesis drops it.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
             assert ((bank_write & bank_read) == 2'b00);
         end
     end

@@ -14,9 +14,9 @@ module cle_clock_reset (
     output wire       s_clk,
     output wire       m_clk,
     output wire       r_clk,
-    output reg        core_reset_n,
-    output reg        engine_rst_n,
-    output reg  [3:0] part_rst_n,
+    output wire       core_reset_n,
+    output wire       engine_rst_n,
+    output wire [3:0] part_rst_n,
     output reg        s_reset_n,
     output wire       s_core_up,
     output reg        m_reset_n,
@@ -29,9 +29,6 @@ module cle_clock_reset (
     wire core_sync_n;
     wire s_core_sync_n;
     wire m_core_sync_n;
-
-    (* keep *) reg       engine_stage_n;
-    (* keep *) reg [3:0] part_stage_n;
 
     // Clock selection for scan
     cle_clock_mux u_core_clock_mux (
@@ -72,19 +69,37 @@ module cle_clock_reset (
     );
 
     // Core reset tree
-    always @(posedge clk_core) begin
-        core_reset_n <= core_sync_n;
-        engine_stage_n <= core_reset_n;
-        engine_rst_n <= engine_stage_n;
-        part_stage_n <= {4{core_reset_n}};
-        part_rst_n <= part_stage_n;
-    end
+    // Every stage asserts at once, so no unit runs unreset while the release
+    // travels to it, and releases on clk_core.
+    cle_reset_sync u_core_tree (
+        .clk(clk_core),
+        .arst_n(core_sync_n),
+        .rst_n(core_reset_n)
+    );
 
-    // Core reset seen from the AXI sides. The core reset source stops each
-    // side at once, so that neither port takes a transfer after the core reset
-    // has started, and the synchronizer output, passed to the side's own
-    // clock, releases it. The FIFO hand-over then keeps the side stopped until
-    // the core side has come back.
+    cle_reset_sync u_engine_reset (
+        .clk(clk_core),
+        .arst_n(core_reset_n),
+        .rst_n(engine_rst_n)
+    );
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_part_reset
+            cle_reset_sync u_part_reset (
+                .clk(clk_core),
+                .arst_n(core_reset_n),
+                .rst_n(part_rst_n[part])
+            );
+        end
+    endgenerate
+
+    // Core reset seen from the AXI sides. The m side is stopped at once by the
+    // core reset source, so that no further result beat is loaded. The s side
+    // sees only the synchronizer output, because a direct term would make a
+    // port-to-port path from core_rst_n to s_axis_tready, and beats taken in
+    // the meantime are dropped by the FIFO hand-over. The hand-over then keeps
+    // each side stopped until the core side has come back.
     cle_sync u_s_core_sync (
         .clk(s_clk),
         .d(core_sync_n),
@@ -97,7 +112,7 @@ module cle_clock_reset (
         .q(m_core_sync_n)
     );
 
-    assign s_core_up = s_core_sync_n & core_arst_n;
+    assign s_core_up = s_core_sync_n;
     assign m_core_up = m_core_sync_n & core_arst_n;
 
     // Core state seen from the ring

@@ -115,9 +115,20 @@ module cle_dispatch (
     smp_data <= in_data;
   end
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that a full bank is never written
   always @(posedge clk_core) begin
-    if (rst_n && !clear) begin
+    if (rst_n && checks_armed && !clear) begin
       assert (!(take && bank_full[fill_bank]));
       assert (!(bank_release && take && chunk_end && bank_release_index == fill_bank));
     end

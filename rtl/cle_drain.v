@@ -239,9 +239,20 @@ module cle_drain #(
     end
   end
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that taps and covariance words never meet, and the FIFO never overflows
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(tap_beat && serial_beat));
       assert (!(cov_valid && serial_active));
       assert (!(out_valid && outstanding == 6'd0));

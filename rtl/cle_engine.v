@@ -74,9 +74,20 @@ module cle_engine #(
     ret_data_q <= ret_data;
   end
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that the partitions return taps together
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (ret_tap_q == 4'd0 || ret_tap_q == 4'hf);
     end
   end

@@ -37,7 +37,7 @@ module cle_part #(
     // Register the inputs at the pins
     // Scan enable alone goes straight to the clock gates: a register on it would sit in a scan chain
     // and lose the enable while the chains shift.
-    reg         reset_n;
+    wire        reset_n;
     reg         smp_valid_pin;
     reg [8:0]   smp_addr_pin;
     reg [127:0] smp_data_pin;
@@ -54,8 +54,16 @@ module cle_part #(
     reg         seq_half_pin;
     reg [47:0]  cfg_shift_pin;
 
+    // Register the reset at its pin
+    // It asserts at once, so that nothing in the partition runs unreset while a
+    // release is on its way, and releases on clk_core.
+    cle_reset_sync u_reset_sync (
+        .clk(clk_core),
+        .arst_n(rst_n),
+        .rst_n(reset_n)
+    );
+
     always @(posedge clk_core) begin
-        reset_n        <= rst_n;
         smp_addr_pin   <= smp_addr;
         smp_data_pin   <= smp_data;
         seq_kind_pin   <= seq_kind;

@@ -93,9 +93,20 @@ module cle_prb_average #(
     end
   end
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that the partitions return together and in step with the tags
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!tag_pop || tag_count != 6'd0 || clear);
       assert (!tag_push || tag_count != TAG_DEPTH || clear);
       assert (return_valid[1:0] == return_valid[3:2]);

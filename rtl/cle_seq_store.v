@@ -97,9 +97,20 @@ module cle_seq_store #(
     end
   endgenerate
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that a ring write never meets a step's read
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write && macro_read != 4'd0));
     end
   end

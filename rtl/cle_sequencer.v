@@ -336,9 +336,20 @@ module cle_sequencer #(
     tag_data <= {symbol == 2'd0 && pair == 3'd0 && group == 2'd0, subband, pair_end, pair_start, stream, group};
   end
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check the counters against their limits
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(issue_step && (issue_flush || drain_step_valid)));
       assert (!(drain_step_valid && state != S_DRAIN));
       assert (vector_credit <= VECTOR_DEPTH);

@@ -62,8 +62,19 @@ module cle_tap_profile (
     wire lag_read = tap_valid_2 & (tap_stream_2 == 2'd3) & ~tap_first_2;
     wire read     = lag_read | drain_valid;
 
+    // Arm the checks once a reset has acted
+    // A random start leaves state unreset for the first edges. The flag
+    // serves the assertions alone, so synthesis drops it.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
             assert (!(write_valid & read));
             assert (!(lag_read & drain_valid));
         end

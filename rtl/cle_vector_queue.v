@@ -75,9 +75,20 @@ module cle_vector_queue #(
   assign head_subband = read_ptr ? subband[1] : subband[0];
   assign head_first   = read_ptr ? first[1] : first[0];
 
+  // Arm the checks once a reset has acted
+  // A random start leaves state unreset for the first edges. The flag
+  // serves the assertions alone, so synthesis drops it.
+  reg checks_armed;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check occupancy
   always @(posedge clk_core) begin
-    if (rst_n && !clear) begin
+    if (rst_n && checks_armed && !clear) begin
       assert (!pop || count != 2'd0);
       assert (!push || {1'b0, count} + {1'b0, PUSH_COUNT} <= 3'd2 + (pop ? 3'd1 : 3'd0));
     end

@@ -33,7 +33,7 @@ def sources(*names):
 
 ARITHMETIC = ["cle_clock_gate", "cle_carry_save_tree", "cle_complex_multiply", "cle_phase_rom", "cle_phase_table"]
 IDFT = ARITHMETIC + ["cle_idft_butterfly", "cle_twiddle", "cle_idft"]
-PART = IDFT + ["cle_sram_256x128", "cle_chunk_buffer", "cle_lane", "cle_window", "cle_tap_power",
+PART = IDFT + ["cle_reset_sync", "cle_sram_256x128", "cle_chunk_buffer", "cle_lane", "cle_window", "cle_tap_power",
                "cle_tap_profile", "cle_part"]
 MODEL_FILES = [str(MODELS / "ICGx1_ASAP7_75t_R.v"), str(MODELS / "fakeram_256x128.v")]
 

@@ -6,3 +6,5 @@ lint_off -rule TIMESCALEMOD
 // The PLL is a black box, and its view declares the ports alone
 lint_off -rule UNDRIVEN -file "*/views/cle_pll.v"
 lint_off -rule UNUSEDSIGNAL -file "*/views/cle_pll.v"
+// The synchronized core reset clears the reset tree at once and is passed to the other clocks through synchronizers
+lint_off -rule SYNCASYNCNET -file "*/rtl/cle_reset_sync.v"

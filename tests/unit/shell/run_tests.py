@@ -132,7 +132,7 @@ def check_lint(args, root=RTL):
     for top in ["cle_ingress", "cle_egress", "cle_ring_node", "cle_core_regs", "cle_clock_reset"]:
         files = sources(CLOCK_RESET if top == "cle_clock_reset" else [top, "cle_sync"], root)
         files += [str(path) for path in CELL_MODELS] if top == "cle_clock_reset" else []
-        status = call(["verilator", "--lint-only", "-Wall", "--top-module", top] + files, work / f"{top}.log")
+        status = call(["verilator", "--lint-only", "-Wall", str(HERE / "lint.vlt"), "--top-module", top] + files, work / f"{top}.log")
         log(f"  lint {top}: {'clean' if status == 0 else 'warnings, see ' + str(work / (top + '.log'))}")
         ok = ok and status == 0
     return ok
