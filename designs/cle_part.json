@@ -54,7 +54,6 @@
       "rtl/cle_sync.v",
       "rtl/cle_top.v",
       "rtl/cle_vector_queue.v",
-      "tb/cle_pll_model.sv",
       "tb/cle_pll_pkg.sv",
       "tb/cle_tb_pkg.sv",
       "tb/cle_ring_monitor.sv",

@@ -10,6 +10,16 @@ gds = "build/flow/cle_part/results/asap7/cle_part/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The top's SRAMs and the PLL, needed by the bench that tests the partition in place
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "cle_pll"
+lef = "views/cle_pll.lef"
+lib = { slow = "views/cle_pll_ss.lib", typical = "views/cle_pll_tt.lib", fast = "views/cle_pll_ff.lib" }
+model = ["tb/cle_pll_model.sv"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,38 @@
+# Checks and continuous integration
+
+.PHONY: model-test unit-test unit-part unit-engine unit-shell unit-cov function-part function-top ci
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Unit benches
+unit-test: unit-part unit-engine unit-shell unit-cov
+
+unit-part:
+	$(PYTHON) tests/unit/part/run_tests.py
+
+unit-engine:
+	$(MAKE) -C tests/unit/engine all
+
+unit-shell:
+	$(PYTHON) tests/unit/shell/run_tests.py --build $(abspath $(BUILD))/unit/shell
+
+unit-cov:
+	mkdir -p $(BUILD)/unit/cov
+	$(call sim_run,cle_covariance_tb,,-f tests/unit/cov/files.f,+seed=1) > $(BUILD)/unit/cov/run.log 2>&1 \
+	  || { tail -20 $(BUILD)/unit/cov/run.log; exit 1; }
+	tail -3 $(BUILD)/unit/cov/run.log
+
+# Bench and mutants through sign-off, one level at a time
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function-part:
+	signoff run signoff/cle_part.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/ci-part
+
+function-top:
+	signoff run signoff/cle_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/ci-top
+
+# Everything that CI runs
+ci:
+	bash scripts/ci.sh
