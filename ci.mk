@@ -1,10 +1,14 @@
 # Checks and continuous integration
 
-.PHONY: model-test unit-test unit-part unit-engine unit-shell unit-cov function-part function-top ci
+.PHONY: model-test xprop unit-test unit-part unit-engine unit-shell unit-cov function-part function-top ci
 
 # Reference model
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Four-state run from an unknown start
+xprop:
+	$(MAKE) -C tests/xprop xprop
 
 # Unit benches
 unit-test: unit-part unit-engine unit-shell unit-cov

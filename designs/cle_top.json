@@ -114,7 +114,8 @@
       "+test=sweep_axis +seed=7",
       "+test=sweep_core +seed=8",
       "+test=lock +seed=9",
-      "+test=cases +cases=multi +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=cases +cases=multi +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=scan +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

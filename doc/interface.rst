@@ -507,7 +507,8 @@ and cfg_ inputs.
    * - clk_core, rst_n
      - in
      - 1 each
-     - Clock, synchronous reset (active low)
+     - Clock, and reset (active low), which acts at once and is
+       released on clk_core two edges after rst_n rises
    * - smp_valid, smp_addr, smp_data
      - in
      - 1, 9, 128

@@ -76,6 +76,7 @@ module cle_core_regs (
 
     // Decode
     wire [2:0]  hyp = take_addr[2:0];
+    integer     index;
     wire        at_ctrl = ~take_store & (take_addr[5:0] == 6'h10);
     wire        at_occasion = ~take_store & (take_addr[5:0] == 6'h11);
     wire        at_status = ~take_store & (take_addr[5:0] == 6'h12);
@@ -151,9 +152,11 @@ module cle_core_regs (
                 cfg_symbols <= take_data[1:0];
                 cfg_subbands <= take_data[12:8];
             end
-            if (write_hyp) begin
-                cfg_offset[6*hyp +: 6] <= take_data[5:0];
-                cfg_shift[6*hyp +: 6] <= take_data[13:8];
+            for (index = 0; index < 8; index = index + 1) begin
+                if (write_hyp && {29'd0, hyp} == index) begin
+                    cfg_offset[6*index +: 6] <= take_data[5:0];
+                    cfg_shift[6*index +: 6] <= take_data[13:8];
+                end
             end
         end
     end

@@ -27,6 +27,7 @@ step() {
 # Function
 step model-test
 step unit-test
+step xprop
 step function-part
 step function-top
 

@@ -61,3 +61,9 @@ output_ns = [0.0, 3.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# The partition's own bench, which reaches its pins directly
+[[extra_bench]]
+top = "cle_part_tb"
+files = ["tb/cle_tb_pkg.sv", "tb/cle_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -39,6 +39,12 @@ module cle_axis_checker #(
       $display("%t ERROR %s protocol: %s", $realtime, NAME, message);
   endtask
 
+  // Check that the outputs change only after a rising edge of their clock
+  always @(tvalid or tuser or tlast or tdata) begin
+    if (armed && clk === 1'b0)
+      report("outputs changed while the clock was low");
+  end
+
   always @(posedge clk) begin
     if (armed) begin
       // Check that a reset cleared tvalid

@@ -73,6 +73,12 @@ module cle_ring_monitor (
       $display("%t ERROR ring monitor: %s", $realtime, message);
   endtask
 
+  // Check that the outputs change only after a rising edge of the clock
+  always @(out_valid or out_data) begin
+    if (armed && clk === 1'b0)
+      report("ring_out_valid or ring_out_data changed while ring_clk was low");
+  end
+
   always @(posedge clk) begin
     logic        accepted;
     logic        expect_valid;

@@ -98,36 +98,51 @@ module cle_tb;
     end
   end
 
+  // In the scan test every domain runs on scan_clk, so the port clocks take its edges
+  function automatic bit scan_run();
+    return $test$plusargs("test=scan");
+  endfunction
+
   initial begin : s_axis_generator
     longint edges;
+    real     period;
+    real     phase;
+    period = scan_run() ? SCAN_NS : AXIS_NS;
+    phase = scan_run() ? SCAN_PHASE : S_PHASE;
     edges = 0;
-    #(S_PHASE);
+    #(phase);
     forever begin
       s_axis_aclk = ~s_axis_aclk;
       edges = edges + 1;
-      #(S_PHASE + edges * AXIS_NS / 2.0 - $realtime);
+      #(phase + edges * period / 2.0 - $realtime);
     end
   end
 
   initial begin : m_axis_generator
     longint edges;
+    real     period;
+    real     phase;
+    period = scan_run() ? SCAN_NS : AXIS_NS;
+    phase = scan_run() ? SCAN_PHASE : M_PHASE;
     edges = 0;
-    #(M_PHASE);
+    #(phase);
     forever begin
       m_axis_aclk = ~m_axis_aclk;
       edges = edges + 1;
-      #(M_PHASE + edges * AXIS_NS / 2.0 - $realtime);
+      #(phase + edges * period / 2.0 - $realtime);
     end
   end
 
   initial begin : ring_generator
     longint edges;
+    real     phase;
+    phase = scan_run() ? SCAN_PHASE : RING_PHASE;
     edges = 0;
-    #(RING_PHASE);
+    #(phase);
     forever begin
       ring_clk = ~ring_clk;
       edges = edges + 1;
-      #(RING_PHASE + edges * RING_NS / 2.0 - $realtime);
+      #(phase + edges * RING_NS / 2.0 - $realtime);
     end
   end
 
@@ -414,6 +429,7 @@ module cle_tb;
     int    first;
     int    length;
     string label;
+    bit    shape_only;
   } record_t;
 
   logic [65:0] sb_results[$];
@@ -429,6 +445,8 @@ module cle_tb;
   realtime     sb_first_valid_times[$];
   realtime     sb_last_beat_time = 0.0;
   bit          sb_first_marked = 1'b0;
+  longint      sb_first_edge = 0;
+  longint      sb_last_edge = 0;
 
   int          sink_ready_percent = 100;
   bit          sink_hold = 1'b0;
@@ -474,14 +492,18 @@ module cle_tb;
       sb_position = 0;
       sb_mismatches = 0;
       sb_received.delete();
+      sb_first_edge = m_edge;
       note($sformatf("record %s: first beat", sb_current.label));
     end else if (user) begin
       fail($sformatf("record %s: tuser at beat %0d of %0d", sb_current.label, sb_position,
                      sb_current.length));
     end
 
-    // Compare the beat
-    expected = sb_results[sb_current.first + sb_position];
+    // Compare the beat, or only its tuser and tlast
+    if (sb_current.shape_only)
+      expected = {sb_position == sb_current.length - 1, sb_position == 0, data};
+    else
+      expected = sb_results[sb_current.first + sb_position];
     sb_received.push_back(seen);
     if (seen !== expected) begin
       sb_mismatches = sb_mismatches + 1;
@@ -500,6 +522,7 @@ module cle_tb;
     if (sb_position == sb_current.length) begin
       sb_active = 1'b0;
       sb_done = sb_done + 1;
+      sb_last_edge = m_edge;
       sb_cut_left = -1;
       note($sformatf("record %s: %0d beats received, %0d mismatches", sb_current.label,
                      sb_position, sb_mismatches));
@@ -593,6 +616,22 @@ module cle_tb;
   real     core_reset_length_ns = CORE_RESET_NS;
   realtime core_reset_time = 0.0;
 
+  // Require s_axis_tready low from the third s_axis_aclk edge of a core reset or a loss of lock
+  // The core reset reaches s_axis_tready through a two-flop synchronizer on s_axis_aclk. Beats taken
+  // before it has passed are dropped by the FIFO hand-over, which the scoreboard checks.
+  localparam int READY_EDGES = 3;
+
+  task automatic ready_low_soon();
+    fork
+      begin
+        repeat (READY_EDGES)
+          @(posedge s_axis_aclk);
+        if (core_rst_n === 1'b0 || cle_pll_pkg::force_unlock)
+          s_ready_must_be_low = 1'b1;
+      end
+    join_none
+  endtask
+
   initial begin : core_reset_driver
     #(CORE_RESET_NS);
     core_rst_n = 1'b1;
@@ -603,7 +642,7 @@ module cle_tb;
       core_rst_n = 1'b0;
       core_reset_time = $realtime;
       sb_cut();
-      s_ready_must_be_low = 1'b1;
+      ready_low_soon();
       -> core_reset_asserted;
       #(core_reset_length_ns);
       core_rst_n = 1'b1;
@@ -707,8 +746,19 @@ module cle_tb;
       record.first = sb_results.size();
       record.length = c.record_beats;
       record.label = label;
+      record.shape_only = 1'b0;
       for (int i = 0; i < c.record_beats; i++)
         sb_results.push_back(c.results[occasion * c.record_beats + i]);
+      sb_queue.push_back(record);
+    endtask
+
+    // Expect a record of a length whose data the bench cannot predict
+    task automatic expect_shape(input int length, input string label);
+      record_t record;
+      record.first = 0;
+      record.length = length;
+      record.label = label;
+      record.shape_only = 1'b1;
       sb_queue.push_back(record);
     endtask
 
@@ -920,6 +970,18 @@ module cle_tb;
       cle_pll_pkg::disable_expected = 1'b0;
     endtask
 
+    // Read a register with a frame whose data word is not zero
+    task automatic read_carrying(input logic [15:0] address, input logic [15:0] data,
+                                 input logic [15:0] expected);
+      logic [2:0]  status;
+      logic [15:0] value;
+      bit          lost;
+      reg_access(1'b0, address, data, status, value, lost);
+      if (lost || status != ST_DONE || value !== expected)
+        fail($sformatf("read %04h carrying %04h: STATUS %s, data %04h, expected DONE and %04h", address, data,
+                       status_name(status), value, expected));
+    endtask
+
     // Read VERSION
     task automatic read_version();
       reg_read(REG_VERSION, version_value);
@@ -1093,6 +1155,13 @@ module cle_tb;
       end else begin
         fail("workload: no timing of the occasion");
       end
+
+      // Check that the record leaves at one beat a cycle with tready always high
+      cycles = int'(sb_last_edge - sb_first_edge + 1);
+      note($sformatf("record of %0d beats sent in %0d m_axis_aclk cycles", c.record_beats, cycles));
+      if (cycles > c.record_beats + c.record_beats / 100)
+        fail($sformatf("workload: record took %0d m_axis_aclk cycles for %0d beats with tready high",
+                       cycles, c.record_beats));
       check_status(4'b0000, "after the workload");
     endtask
 
@@ -1204,6 +1273,21 @@ module cle_tb;
       reg_check(REG_VERSION, version_value);
       reg_check(REG_STATUS, 16'h0000);
       reg_write(REG_CLEAR, 16'hFFFF);
+
+      // Reads whose data word would be a valid write change nothing
+      note("ring: reads that carry a data word");
+      read_carrying(REG_CTRL, 16'hFFFF, 16'h0000);
+      reg_check(REG_CTRL, 16'h0000);
+      reg_write(REG_CTRL, 16'h0001);
+      read_carrying(REG_CTRL, 16'h0000, 16'h0001);
+      reg_check(REG_CTRL, 16'h0001);
+      reg_write(REG_CTRL, 16'h0000);
+      read_carrying(REG_OCCASION, 16'h0203, 16'h0102);
+      reg_check(REG_OCCASION, 16'h0102);
+      read_carrying(REG_HYP + 16'd3, 16'h1515, 16'h3F3F & (16'hC0C0 | 16'(3 * 16'h0901)));
+      reg_check(REG_HYP + 16'd3, 16'h3F3F & (16'hC0C0 | 16'(3 * 16'h0901)));
+      read_carrying(REG_PLL_CTRL, 16'h0000, 16'h0001);
+      reg_check(REG_PLL_CTRL, 16'h0001);
 
       // NODE_BUSY
       note("ring: NODE_BUSY on back-to-back core frames");
@@ -1887,7 +1971,7 @@ module cle_tb;
       sb_cut();
       @(posedge ref_clk);
       #0.1;
-      s_ready_must_be_low = 1'b1;
+      ready_low_soon();
       deadline = $realtime + 2000.0;
       reg_read(REG_PLL_STATUS, value);
       while (value[PLL_CORE_UP] !== 1'b0 && $realtime < deadline)
@@ -1915,6 +1999,68 @@ module cle_tb;
       check_status(4'b0000, "after the loss of lock");
     endtask
 
+    // Scan mode: every domain on scan_clk, the PLL held disabled, the core reset from core_rst_n alone
+    // A core access needs more ring cycles than the node allows when clk_core runs at the ring's rate,
+    // so the test uses the reset configuration and judges the record by its length and framing.
+    task automatic test_scan();
+      cle_case c;
+      scan_mode = 1'b1;
+      while (core_rst_n !== 1'b1)
+        #1.0;
+      while (ring_rst_n !== 1'b1)
+        @(posedge ring_clk);
+      repeat (4)
+        @(posedge ring_clk);
+
+      // The core comes up without the PLL, and EN does not start it
+      note("scan: core up on scan_clk with the PLL disabled");
+      scan_core_up();
+      reg_write(REG_PLL_CTRL, 16'h0001);
+      repeat (2 * cle_pll_pkg::lock_cycles)
+        @(posedge ref_clk);
+      reg_check(REG_PLL_STATUS, 16'h0002);
+      read_version();
+      load_case("workload", c);
+      src_gap_percent = 10;
+      src_gap_max = 6;
+      sink_ready_percent = 80;
+
+      // core_rst_n alone in mid-occasion
+      note("scan: core_rst_n alone in mid-occasion");
+      send_occasion(c, 0);
+      wait_accepted(s_accepted + 100, 20.0, "occasion before the core reset");
+      core_reset_pulse(0.3);
+      core_reset_wait();
+      flush_source();
+      s_ready_must_be_low = 1'b0;
+      cle_pll_pkg::disable_expected = 1'b0;
+      reg_check(REG_PLL_CTRL, 16'h0000);
+      scan_core_up();
+      wait_source(5.0, "beats left after the core reset");
+
+      // A full-band occasion at the reset configuration
+      note("scan: a full-band occasion on scan_clk");
+      expect_shape(c.record_beats, "workload shape in scan mode");
+      send_occasion(c, 0);
+      wait_records(sb_done + 1, 1200.0, "occasion in scan mode");
+      wait_source(5.0, "occasion in scan mode");
+      reg_check(REG_PLL_STATUS, 16'h0002);
+    endtask
+
+    // Wait for CORE_UP with LOCK low
+    task automatic scan_core_up();
+      logic [15:0] value;
+      realtime     deadline;
+      deadline = $realtime + 3000.0;
+      reg_read(REG_PLL_STATUS, value);
+      while (value[PLL_CORE_UP] !== 1'b1 && $realtime < deadline)
+        reg_read(REG_PLL_STATUS, value);
+      if (value !== 16'h0002)
+        fail($sformatf("scan: PLL_STATUS = %04h, expected CORE_UP alone", value));
+      else
+        note("scan: core up");
+    endtask
+
   endclass
 
   // Plusargs and test selection
@@ -1939,8 +2085,11 @@ module cle_tb;
     cle_pll_pkg::disable_expected = 1'b0;
     note($sformatf("test %s, seed %0d, PLL lock after %0d reference cycles", test_name, seed,
                    cle_pll_pkg::lock_cycles));
-    note($sformatf("clocks: ref_clk %0.3f ns, s_axis_aclk and m_axis_aclk %0.5f ns, ring_clk %0.1f ns, scan_clk %0.1f ns, clk_core %0.5f ns",
-                   REF_NS, AXIS_NS, RING_NS, SCAN_NS, CORE_NS));
+    if (scan_run())
+      note($sformatf("clocks: scan_mode 1, scan_clk %0.1f ns for every domain, ref_clk %0.3f ns", SCAN_NS, REF_NS));
+    else
+      note($sformatf("clocks: ref_clk %0.3f ns, s_axis_aclk and m_axis_aclk %0.5f ns, ring_clk %0.1f ns, scan_clk %0.1f ns, clk_core %0.5f ns",
+                     REF_NS, AXIS_NS, RING_NS, SCAN_NS, CORE_NS));
 
     run = new();
     case (test_name)
@@ -1986,6 +2135,10 @@ module cle_tb;
       "lock": begin
         watchdog_us = 600.0;
         run.test_lock();
+      end
+      "scan": begin
+        watchdog_us = 2000.0;
+        run.test_scan();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
