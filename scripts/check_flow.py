@@ -1,0 +1,336 @@
+# Flow check of the last stage reached
+
+import argparse
+import json
+import os
+import re
+import sys
+
+USAGE = """\
+Judges the last stage that a level's layout flow reached, from its reports,
+logs and metrics, and exits 1 if any check fails.
+
+Each check fails unless the pending list holds its key, LEVEL_flow_CHECK:
+
+  LEVEL_flow_unconstrained  an endpoint without a timing check
+  LEVEL_flow_sdc            a constraint that matches nothing
+  LEVEL_flow_macro          a macro placed outside the rules
+  LEVEL_flow_supply         a supply pin left unjoined
+  LEVEL_flow_unrouted       a signal net without wires, once routed
+  LEVEL_flow_drc            a violation left by the router, once routed
+  LEVEL_flow_setup          negative setup slack
+  LEVEL_flow_hold           negative hold slack
+
+A missing report, metric or log, an unparsed line and an unclassified warning
+fail and can't be listed. A pending row with one of these keys that covers no
+failure fails too.
+"""
+
+# Stages of the flow in order, by their logs
+STAGES = [
+    "1_synth", "2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapcell",
+    "2_4_floorplan_pdn", "3_1_place_gp_skip_io", "3_2_place_iop", "3_3_place_gp",
+    "3_4_place_resized", "3_5_place_dp", "3_6_place_repair_timing", "4_1_cts",
+    "5_1_grt", "5_2_route", "5_3_fillcell", "6_1_fill", "6_report",
+]
+
+# Stages whose hook writes the flow checks, by their metrics prefix
+CHECKED_STAGES = {
+    "3_6_place_repair_timing": "place_repair_timing",
+    "5_1_grt": "globalroute",
+    "6_report": "finish",
+}
+ROUTED_STAGES = ["finish"]
+CHECKS = ["unconstrained", "sdc", "macro", "supply", "unrouted", "drc", "setup", "hold"]
+SDC_PLACE = re.compile(r"^\S+ line [0-9]+, ")
+MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL) ([A-Z]+-[0-9]+)\]\s*(.*)")
+
+
+class Judge:
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.used_keys = set()
+        self.failures = 0
+        self.checks = 0
+
+    def fail(self, item, detail):
+        self.checks += 1
+        self.failures += 1
+        print(f"FAIL     {self.level} {item}: {detail}", flush=True)
+
+    def judge(self, check, item, failed, detail):
+        self.checks += 1
+        key = f"{self.level}_flow_{check}"
+        if not failed:
+            print(f"PASS     {self.level} {item}: {detail}", flush=True)
+        elif key in self.pending:
+            self.used_keys.add(key)
+            print(f"PENDING  {self.level} {item}: {detail} (listed as {key}: {self.pending[key]})", flush=True)
+        else:
+            self.failures += 1
+            print(f"FAIL     {self.level} {item}: {detail}", flush=True)
+
+
+def read_pending(path):
+    pending = {}
+    if not os.path.exists(path):
+        print(f"note: no pending list at {path}, so nothing is listed", flush=True)
+        return pending
+    with open(path) as rows:
+        for line in rows:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, _, reason = text.partition(" ")
+            pending[key] = reason.strip()
+    return pending
+
+
+def read_messages(path):
+    messages = {}
+    with open(path) as table:
+        for line in table:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 2 or fields[1] not in ("sdc", "supply", "macro", "other"):
+                sys.exit(f"check_flow: unreadable row in {path}: {line.strip()}")
+            messages[fields[0]] = fields[1]
+    return messages
+
+
+# Walk the stages until one is missing or older than the one before
+def reached_stages(logs):
+    reached = []
+    last_time = 0.0
+    for log_name in STAGES:
+        metrics = os.path.join(logs, log_name + ".json")
+        if not os.path.exists(metrics) or os.path.getmtime(metrics) < last_time:
+            break
+        last_time = os.path.getmtime(metrics)
+        reached.append(log_name)
+    return reached
+
+
+# Read the hook's report: a count a line, names indented below it
+def read_flow_checks(path, judge):
+    counts = {}
+    names = {}
+    current = None
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            text = line.rstrip("\n")
+            field = re.fullmatch(r"(\w+) (\S+)", text)
+            if text.startswith("  ") and current is not None and text.strip():
+                names[current].append(text.strip())
+            elif field:
+                current = field.group(1)
+                counts[current] = field.group(2)
+                names[current] = []
+            else:
+                judge.fail("report", f"unparsed line {number} of {path}: {text!r}")
+    return counts, names
+
+
+def count_of(counts, key, path, judge):
+    if counts is None:
+        print(f"NOT RUN  {judge.level} {key}: no report", flush=True)
+        return None
+    value = counts.get(key)
+    if value is None or not value.isdigit():
+        judge.fail("report", f"no count of {key} in {path}")
+        return None
+    return int(value)
+
+
+def listing(items, limit=5):
+    if not items:
+        return ""
+    shown = ", ".join(items[:limit])
+    more = f" and {len(items) - limit} more" if len(items) > limit else ""
+    return f" ({shown}{more})"
+
+
+def check_level(args, pending, messages):
+    judge = Judge(args.level, pending)
+    logs = args.logs
+    reports = args.reports
+    print(f"Checking {args.level}: logs {logs}, reports {reports}", flush=True)
+
+    # Find the last stage reached
+    reached = reached_stages(logs)
+    if not reached:
+        judge.fail("stages", f"no stage metrics in {logs}")
+        return judge
+    checked = [name for name in reached if name in CHECKED_STAGES]
+    if not checked:
+        judge.fail("stages", f"the flow stopped at {reached[-1]}, before the first checked stage")
+        return judge
+    stage_log = checked[-1]
+    stage = CHECKED_STAGES[stage_log]
+    routed = stage in ROUTED_STAGES
+    print(f"Last stage reached: {reached[-1]}; flow checks of {stage_log} ({stage})", flush=True)
+
+    # Read the metrics of the last stage that timed the design
+    timed_log = None
+    for log_name in reversed(reached):
+        with open(os.path.join(logs, log_name + ".json")) as source:
+            metrics = json.load(source)
+        timed = [key for key in metrics if key.endswith("__timing__setup__ws")]
+        if timed:
+            timed_log = log_name
+            timed_stage = timed[0][:-len("__timing__setup__ws")]
+            break
+
+    # Read the hook's report of the stage
+    flow_checks = os.path.join(reports, f"flow_checks_{stage}.rpt")
+    if not os.path.exists(flow_checks):
+        judge.fail("report", f"missing {flow_checks}")
+        counts, names = None, {}
+    else:
+        counts, names = read_flow_checks(flow_checks, judge)
+        if counts.get("stage") != stage:
+            judge.fail("report", f"{flow_checks} names stage {counts.get('stage')}")
+        previous = reached[reached.index(stage_log) - 1]
+        if os.path.getmtime(flow_checks) < os.path.getmtime(os.path.join(logs, previous + ".json")):
+            judge.fail("report", f"{flow_checks} is older than the stage before {stage_log}")
+
+    # Classify the warnings of every stage reached
+    found = {"sdc": [], "supply": [], "macro": []}
+    unclassified = set()
+    for log_name in reached:
+        path = os.path.join(logs, log_name + ".log")
+        if not os.path.exists(path):
+            judge.fail("log", f"missing {path}")
+            continue
+        with open(path, errors="replace") as log:
+            for line in log:
+                match = MESSAGE.search(line)
+                if not match:
+                    continue
+                severity, code, text = match.groups()
+                if severity != "WARNING":
+                    judge.fail("log", f"{log_name}: {severity} {code} {text[:160]}")
+                elif code not in messages:
+                    if (log_name, code) not in unclassified:
+                        unclassified.add((log_name, code))
+                        judge.fail("log", f"{log_name}: unclassified warning {code} {text[:160]}")
+                elif messages[code] != "other":
+                    # Each stage reads the constraints again from its own copy
+                    message = SDC_PLACE.sub("", text)
+                    entry = f"{code} {message[:160]}"
+                    if entry not in found[messages[code]]:
+                        found[messages[code]].append(entry)
+    print(f"Read the logs of {len(reached)} stages", flush=True)
+
+    # Unconstrained endpoints
+    count = count_of(counts, "unconstrained_endpoints", flow_checks, judge)
+    if count is not None:
+        judge.judge("unconstrained", "unconstrained endpoints", count > 0,
+                    f"{count} at {stage}{listing(names['unconstrained_endpoints'])}")
+
+    # Constraints that match nothing
+    judge.judge("sdc", "constraints that match nothing", len(found["sdc"]) > 0,
+                f"{len(found['sdc'])} warnings in the logs{listing(found['sdc'], 3)}")
+
+    # Macros
+    macros = count_of(counts, "macros", flow_checks, judge)
+    illegal = count_of(counts, "illegal_macros", flow_checks, judge)
+    if macros is not None and illegal is not None:
+        judge.judge("macro", "macro placement", illegal > 0 or len(found["macro"]) > 0,
+                    f"{illegal} of {macros} macros illegal at {stage}{listing(names['illegal_macros'], 3)}, "
+                    f"{len(found['macro'])} warnings in the logs{listing(found['macro'], 3)}")
+
+    # Supply pins
+    pins = count_of(counts, "supply_pins", flow_checks, judge)
+    open_pins = count_of(counts, "unconnected_supply_pins", flow_checks, judge)
+    if pins is not None and open_pins is not None:
+        judge.judge("supply", "supply pins", open_pins > 0 or len(found["supply"]) > 0,
+                    f"{open_pins} of {pins} pins without a net at {stage}{listing(names['unconnected_supply_pins'])}, "
+                    f"{len(found['supply'])} warnings in the logs{listing(found['supply'], 3)}")
+
+    # Unrouted nets and router violations, once routed
+    if routed:
+        nets = count_of(counts, "signal_nets", flow_checks, judge)
+        unrouted = count_of(counts, "unrouted_nets", flow_checks, judge)
+        if nets is not None and unrouted is not None:
+            judge.judge("unrouted", "unrouted nets", unrouted > 0,
+                        f"{unrouted} of {nets} signal nets at {stage}{listing(names['unrouted_nets'])}")
+    elif "5_2_route" in reached:
+        judge.fail("report", f"the flow routed, but its last flow checks are those of {stage}")
+    if "5_2_route" in reached:
+        check_drc(logs, reports, judge)
+    else:
+        print(f"NOT RUN  {args.level} unrouted nets and router violations: {stage} is before routing", flush=True)
+
+    # Setup and hold slack
+    if timed_log is None:
+        judge.fail("metrics", f"no stage in {logs} has a worst setup slack")
+    else:
+        for kind in ("setup", "hold"):
+            key = f"{timed_stage}__timing__{kind}__ws"
+            if not isinstance(metrics.get(key), (int, float)):
+                judge.fail("metrics", f"no {key} in {timed_log}.json")
+                continue
+            slack = metrics[key]
+            judge.judge(kind, f"worst {kind} slack", slack < 0, f"{slack:.1f} ps at {timed_stage}")
+
+    # Pending rows of this level that cover nothing
+    for key in sorted(pending):
+        if key.startswith(f"{args.level}_flow_"):
+            check = key[len(f"{args.level}_flow_"):]
+            if check not in CHECKS:
+                judge.fail("pending", f"unknown key {key}")
+            elif key not in judge.used_keys:
+                judge.fail("pending", f"{key} is listed, but its check did not fail")
+    return judge
+
+
+# Router violations: the metric and the report must agree
+def check_drc(logs, reports, judge):
+    metrics_path = os.path.join(logs, "5_2_route.json")
+    report_path = os.path.join(reports, "5_route_drc.rpt")
+    with open(metrics_path) as source:
+        metrics = json.load(source)
+    metric = metrics.get("detailedroute__route__drc_errors")
+    if not isinstance(metric, int):
+        judge.fail("metrics", f"no detailedroute__route__drc_errors in {metrics_path}")
+        return
+    if not os.path.exists(report_path):
+        judge.fail("report", f"missing {report_path}")
+        return
+    violations = []
+    known = re.compile(r"\s*(srcs:.*|bbox\s*=.*|comment:.*|congestion.*|)$")
+    with open(report_path) as report:
+        for number, line in enumerate(report, 1):
+            kind = re.match(r"\s*violation type:\s*(.*)", line)
+            if kind:
+                violations.append(kind.group(1).strip())
+            elif not known.match(line.rstrip("\n")):
+                judge.fail("report", f"unparsed line {number} of {report_path}: {line.strip()!r}")
+    if len(violations) != metric:
+        judge.fail("report", f"{report_path} lists {len(violations)} violations, the metrics {metric}")
+    judge.judge("drc", "router violations", metric > 0,
+                f"{metric} left by the router{listing(sorted(set(violations)))}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", required=True, help="level name, such as cle_part")
+    parser.add_argument("--logs", required=True, help="the flow's log folder of the level")
+    parser.add_argument("--reports", required=True, help="the flow's report folder of the level")
+    parser.add_argument("--messages", required=True, help="table of the layout tool's warnings")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list")
+    args = parser.parse_args()
+
+    pending = read_pending(args.pending)
+    messages = read_messages(args.messages)
+    judge = check_level(args, pending, messages)
+    verdict = "FAILED" if judge.failures else "PASSED"
+    print(f"{args.level}: flow check {verdict}, {judge.failures} of {judge.checks} items failed", flush=True)
+    sys.exit(1 if judge.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

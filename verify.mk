@@ -1,0 +1,74 @@
+# Checks of the flow's results
+
+include tools/eqcheck.mk
+
+# The proofs run in a real folder, since the equivalence checker refuses links
+VERIFY_BUILD := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))
+EQ_BUILD := $(VERIFY_BUILD)/eq
+VERIFY_THREADS ?= 4
+
+# Last database of each level's flow: the newest of the stages' databases
+# A stage that is run again rewrites its database, so the newest one is the
+# last stage of the current run, whatever older runs left behind.
+last_database = $(firstword $(shell ls -t $(wildcard $(addprefix $(1)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))))
+EQ_PART_DB ?= $(call last_database,$(PART_RESULTS))
+EQ_TOP_DB ?= $(call last_database,$(TOP_RESULTS))
+EQ_PART_NETLIST ?= $(EQ_BUILD)/cle_part/cle_part.layout.v
+EQ_TOP_NETLIST ?= $(EQ_BUILD)/cle_top/cle_top.layout.v
+
+# Inner stages of synthesis, where the run kept them
+EQ_PART_HINTS ?= $(wildcard $(PART_DIR)/synth/stages)
+EQ_TOP_HINTS ?= $(wildcard $(TOP_DIR)/synth/stages)
+
+# Scan is held off: scan_en at 0, and the stitched scan outputs left out
+EQ_CONSTANTS := scan_en=0
+EQ_REMOVED_PORTS := scan_out
+EQ_PART_CLOCKS := clk_core
+EQ_TOP_CLOCKS := ref_clk s_axis_aclk m_axis_aclk ring_clk scan_clk
+
+.PHONY: eqcheck-part eqcheck-top flow-check early-part early-top
+
+# Equivalence of the last netlists with the RTL
+eqcheck-part: $(EQ_PART_NETLIST)
+	$(call eq_prove,$(EQ_BUILD)/cle_part,cle_part,$(EQ_PART_NETLIST),\
+	  $(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib,-G LANES=$(LANES) -I rtl,\
+	  $(RTL_FILES),$(EQ_PART_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(EQ_PART_HINTS))
+
+# The partitions and the PLL are compared at their pins
+eqcheck-top: $(EQ_TOP_NETLIST)
+	$(call eq_prove,$(EQ_BUILD)/cle_top,cle_top,$(EQ_TOP_NETLIST),\
+	  $(call corner_libs,SS) $(SRAM_LIBS),--blackbox cle_part --blackbox cle_pll -I rtl,\
+	  $(RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(EQ_TOP_HINTS))
+
+$(EQ_BUILD)/cle_part/cle_part.layout.v: $(EQ_PART_DB) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call eq_netlist,$<,$@)
+
+$(EQ_BUILD)/cle_top/cle_top.layout.v: $(EQ_TOP_DB) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call eq_netlist,$<,$@)
+
+# Early sign-off of the constraints and taps on the placed layouts
+EARLY_PART_DEF ?= $(PART_RESULTS)/3_place.def
+EARLY_TOP_DEF ?= $(TOP_RESULTS)/3_place.def
+
+early-part:
+	signoff run signoff/cle_part.toml --early $(EARLY_PART_DEF) --out $(BUILD)/signoff/early-part -j $(VERIFY_THREADS)
+
+early-top:
+	signoff run signoff/cle_top.toml --early $(EARLY_TOP_DEF) --out $(BUILD)/signoff/early-top -j $(VERIFY_THREADS)
+
+# Flow checks of the last stage each level reached
+# The table of the layout tool's warnings tells which check each one counts for.
+FLOW_MESSAGES := tools/flow_messages.tsv
+FLOW_PENDING ?= signoff/pending
+FLOW_CHECK_PART_REPORTS ?= $(PART_DIR)/reports/asap7/cle_part/base
+FLOW_CHECK_TOP_REPORTS ?= $(TOP_DIR)/reports/asap7/cle_top/base
+flow_check = $(PYTHON) scripts/check_flow.py --level $(1) --logs $(2) --reports $(3) \
+  --messages $(FLOW_MESSAGES) --pending $(FLOW_PENDING)
+
+flow-check:
+	status=0; \
+	$(call flow_check,cle_part,$(PART_DIR)/logs/asap7/cle_part/base,$(FLOW_CHECK_PART_REPORTS)) || status=1; \
+	$(call flow_check,cle_top,$(TOP_DIR)/logs/asap7/cle_top/base,$(FLOW_CHECK_TOP_REPORTS)) || status=1; \
+	exit $$status
