@@ -29,6 +29,8 @@ module cle_clock_reset (
     wire core_sync_n;
     wire s_core_sync_n;
     wire m_core_sync_n;
+    wire r_core_sync_n;
+    wire r_core_arst_n;
 
     // Clock selection for scan
     cle_clock_mux u_core_clock_mux (
@@ -116,11 +118,22 @@ module cle_clock_reset (
     assign m_core_up = m_core_sync_n & core_arst_n;
 
     // Core state seen from the ring
+    // The core synchronizer holds its last value while clk_core is stopped, so
+    // the ring also takes the core reset source through a reset synchronizer
+    // of its own, which clears on the running ring clock.
     cle_sync u_ring_core_sync (
         .clk(r_clk),
         .d(core_sync_n),
-        .q(r_core_up)
+        .q(r_core_sync_n)
     );
+
+    cle_reset_sync u_ring_core_reset (
+        .clk(r_clk),
+        .arst_n(core_arst_n),
+        .rst_n(r_core_arst_n)
+    );
+
+    assign r_core_up = r_core_sync_n & r_core_arst_n;
 
     // PLL register reset from core_rst_n alone
     cle_reset_sync u_pll_reset_sync (
