@@ -53,7 +53,8 @@ if {[llength $kept_cells] > 0} {
   set_dont_touch $kept_cells
 }
 
-synthesize
+# Keep the inner stages beside the netlist, as hints for the equivalence check
+synthesize -stages $out_dir/stages
 report_results
 write_netlist $out_dir/$top.v
 

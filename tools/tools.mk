@@ -11,6 +11,14 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -exit -no_splash
 
+# Clock tree options of laypnr's own
+# The tree builder spends skew on timing unless -max_skew bounds it. The bound
+# keeps each level's registers within 30 ps of one another.
+PNR_CTS_ARGS = -no_inverters -max_skew 30
+
+# Routed repair hook, on laypnr's own commands
+PNR_ROUTE_REPAIR = $(abspath $(TOOLS_DIR)route_repair.tcl)
+
 # Simulation of the unit benches, four-state
 # $(call sim_run,TOP,PARAMETERS,SOURCES,PLUSARGS)
 SIM_EXE ?= poppy
