@@ -44,6 +44,10 @@ level_sdc = $(firstword $(wildcard constraints/$(1)_func.sdc constraints/$(1).sd
 PART_SDC := $(call level_sdc,cle_part)
 TOP_SDC := $(call level_sdc,cle_top)
 
+# Shift-mode constraints for the hold repair of the routed levels
+PART_SHIFT_SDC := constraints/cle_part_shift_repair.sdc
+TOP_SHIFT_SDC := constraints/cle_top_shift.sdc
+
 # PLL views, with the same fallback
 PLL_LEF := $(firstword $(wildcard views/cle_pll.lef) $(FLOW_BUILD)/views/cle_pll.lef)
 pll_lib = $(firstword $(wildcard views/cle_pll_$(1).lib) $(FLOW_BUILD)/views/cle_pll_$(1).lib)
@@ -55,7 +59,8 @@ TOP_RESULTS := $(TOP_DIR)/results/asap7/cle_top/base
 PART_VIEWS := $(PART_DIR)/views
 LANES ?= 2
 
-.PHONY: synth-part synth-top place-part place-top views-part floorplan-check pictures
+.PHONY: synth-part synth-top place-part place-top views-part floorplan-check pictures \
+  cts-part grt-part route-part gds-part cts-top grt-top route-top gds-top
 
 # Synthesis
 synth-part: $(PART_DIR)/synth/cle_part.v
@@ -71,7 +76,7 @@ $(PART_DIR)/synth/cle_part.v: $(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT)
 	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # The partition is a black box here; its placed view gives the arcs when it exists.
-$(TOP_DIR)/synth/cle_top.v: $(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT)
+$(TOP_DIR)/synth/cle_top.v: $(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
@@ -83,14 +88,18 @@ $(TOP_DIR)/synth/cle_top.v: $(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT)
 
 # Layout through placement
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  PNR_CTS_ARGS="$(PNR_CTS_ARGS)" PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR)
 
 ORFS_PART = $(ORFS) DESIGN_CONFIG=$(abspath flow/cle_part/config.mk) WORK_HOME=$(PART_DIR) \
-  SYNTH_NETLIST_FILES=$(PART_DIR)/synth/cle_part.v SDC_FILE=$(abspath $(PART_SDC))
+  SYNTH_NETLIST_FILES=$(PART_DIR)/synth/cle_part.v SDC_FILE=$(abspath $(PART_SDC)) \
+  LEVEL_SDC_FILE=$(abspath $(PART_SDC)) LEVEL_SHIFT_SDC_FILE=$(abspath $(PART_SHIFT_SDC))
 
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/cle_top/config.mk) WORK_HOME=$(TOP_DIR) \
   SYNTH_NETLIST_FILES=$(TOP_DIR)/synth/cle_top.v SDC_FILE=$(abspath $(TOP_SDC)) \
-  PART_VIEWS=$(PART_VIEWS) PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(call pll_lib,ss))
+  PART_VIEWS=$(PART_VIEWS) PLL_LEF=$(abspath $(PLL_LEF)) PLL_LIB=$(abspath $(call pll_lib,ss)) \
+  PLL_LIB_FAST=$(abspath $(call pll_lib,ff)) PART_GDS=$(PART_RESULTS)/6_final.gds \
+  LEVEL_SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC))
 
 # Hand the netlist over as the flow's synthesis result, so that no stage is redone
 # Timing is repaired once after detailed placement, and the repaired database becomes the placement.
@@ -114,30 +123,81 @@ $(PART_RESULTS)/3_place.def: $(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_p
 
 $(TOP_RESULTS)/3_place.def: $(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
     flow/floorplan_top.tcl flow/pdn_top.tcl flow/bumps_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib
+    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LEF)
 	$(call orfs_place,$<,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
 
-# Partition views from placement, one corner a session
+# Layout after placement, one make call a stage
+# Each call marks the stage's inputs as old (-o), so that it starts from the
+# saved database of the stage before, and removes the outputs of the stages
+# after it, which would otherwise count as new.
+# $(call orfs_stage,MAKE,RESULTS,INPUTS,TARGET,STALE)
+define orfs_stage
+	rm -f $(addprefix $(2)/,$(5))
+	$(1) $(addprefix -o $(2)/,1_2_yosys.v 1_2_yosys.sdc $(3)) $(4)
+endef
+
+CTS_OUT := 4_1_cts.odb 4_cts.odb 4_cts.sdc
+GRT_OUT := 5_1_grt.odb 5_1_grt.sdc route.guide
+ROUTE_OUT := 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+FINISH_OUT := 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds \
+  6_final.spef 6_1_merged.gds
+
+cts-part: $(PART_RESULTS)/4_cts.odb
+grt-part: $(PART_RESULTS)/5_1_grt.odb
+route-part: $(PART_RESULTS)/5_route.odb
+gds-part: $(PART_RESULTS)/6_final.gds
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.def flow/cle_part/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc,cts,$(CTS_OUT) $(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
+	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) $(PART_SHIFT_SDC)
+	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,finish,$(FINISH_OUT))
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+gds-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.def flow/cle_top/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc,cts,$(CTS_OUT) $(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds
+	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,finish,$(FINISH_OUT))
+
+# Partition views from the routed database, one corner a session
 # Views are written without the ports' driving cells, which the top supplies itself.
 PART_VIEWS_SDC := $(firstword $(wildcard constraints/cle_part_views.sdc) $(PART_VIEWS)/cle_part.views.sdc)
+PART_VIEW_INPUTS := $(PART_RESULTS)/6_final.gds $(PART_VIEWS_SDC) flow/views_part.tcl
+view_session = VIEW_DB=$(PART_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(PART_VIEWS_SDC)) VIEW_DIR=$(PART_VIEWS) \
+  VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR)
 views-part: $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_tt.lib $(PART_VIEWS)/cle_part_ff.lib
 
 $(PART_VIEWS)/cle_part.views.sdc: $(PART_SDC)
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(PART_VIEWS)/cle_part_%.lib: $(PART_RESULTS)/3_place.def $(PART_VIEWS_SDC) flow/views_part.tcl
+$(PART_VIEWS)/cle_part_%.lib: $(PART_VIEW_INPUTS)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z)) $(LIB_DIR)/fakeram_256x128.lib" \
-	VIEW_DB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(abspath $(PART_VIEWS_SDC)) VIEW_DIR=$(PART_VIEWS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEF="" \
+	VIEW_LEF="" $(view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/views_part.tcl 2>&1 | tee $(PART_VIEWS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PART_VIEWS)/cle_part.lef: $(PART_RESULTS)/3_place.def $(PART_VIEWS_SDC) flow/views_part.tcl
+$(PART_VIEWS)/cle_part.lef: $(PART_VIEW_INPUTS)
 	mkdir -p $(@D)
 	VIEW_CORNER="" VIEW_LIBS="$(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib" \
-	VIEW_DB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(abspath $(PART_VIEWS_SDC)) VIEW_DIR=$(PART_VIEWS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEF=$@ \
+	VIEW_LEF=$@ $(view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/views_part.tcl 2>&1 | tee $(PART_VIEWS)/views_lef.log; test $${PIPESTATUS[0]} -eq 0
 
 # Floorplan and scan targets
@@ -151,16 +211,27 @@ floorplan-check: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	$(CHECK)
 
 # Pictures of the placed levels, reduced to a few colours for runs/
-pictures: runs/cle_part_place.png runs/cle_top_place.png
+pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png
 
 runs/%_place.png: $(FLOW_BUILD)/%_place.png
+	magick $< -resize 640x640 -colors 32 -strip $@
+
+runs/%_route.png: $(FLOW_BUILD)/%_route.png
 	magick $< -resize 640x640 -colors 32 -strip $@
 
 $(FLOW_BUILD)/cle_part_place.png: $(PART_RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
+$(FLOW_BUILD)/cle_part_route.png: $(PART_RESULTS)/6_final.gds
+	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
 $(FLOW_BUILD)/cle_top_place.png: $(TOP_RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
+# Checks and continuous integration
+include ci.mk
+-include verify.mk

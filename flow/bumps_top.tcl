@@ -1,8 +1,75 @@
-# Top supply bumps
+# Top supply joins and bumps
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set pll_region [$block findRegion pll_supply]
+
+# Join the PLL domain's VSS straps to the top's VSS
+# The grid keeps a region's straps apart from the rest. Each M9 VSS strap of the
+# region lies in the column of a VSS strap of the top, and is carried up to it.
+set m9 [$tech findLayer M9]
+set vss [$block findNet VSS]
+set region_box [lindex [$pll_region getBoundaries] 0]
+set spacing [expr {round(1.0 * $dbu)}]
+set straps {}
+set columns {}
+set others {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m9} {
+        continue
+      }
+      set box [$wire getBox]
+      set inside [expr {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] \
+        && [$box yMax] <= [$region_box yMax]}]
+      if {$net eq $vss && $inside} {
+        lappend straps [list $swire $box]
+      } elseif {$net eq $vss && [$box yMin] >= [$region_box yMax]} {
+        lappend columns $box
+      } elseif {$net ne $vss} {
+        lappend others $box
+      }
+    }
+  }
+}
+set joined 0
+foreach strap $straps {
+  lassign $strap swire box
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set column NULL
+  foreach candidate $columns {
+    if {[$candidate xMin] == $x0 && [$candidate xMax] == $x1 \
+        && ($column eq "NULL" || [$candidate yMin] < [$column yMin])} {
+      set column $candidate
+    }
+  }
+  if {$column eq "NULL"} {
+    continue
+  }
+  set y1 [expr {min([$column yMax], [$column yMin] + ($x1 - $x0))}]
+  set clear 1
+  foreach other $others {
+    if {[$other xMax] + $spacing > $x0 && [$other xMin] - $spacing < $x1 \
+        && [$other yMax] + $spacing > [$box yMax] && [$other yMin] - $spacing < $y1} {
+      set clear 0
+    }
+  }
+  if {!$clear} {
+    continue
+  }
+  odb::dbSBox_create $swire $m9 $x0 [$box yMax] $x1 $y1 STRIPE
+  incr joined
+}
+puts "Joined $joined of [llength $straps] PLL VSS straps to the top's VSS straps"
+if {$joined == 0} {
+  utl::error FLW 943 "The PLL's VSS straps reach no VSS strap of the top"
+}
 
 # Land the bumps on the M9 straps under each pad
 proc ::add_bump {net_name center_x center_y} {
@@ -60,7 +127,6 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
     set notch_y [expr {max($notch_y, $y / double($dbu))}]
   }
 }
-set region_box [lindex [$pll_region getBoundaries] 0]
 set region [lmap value [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]] {expr {$value / double($dbu)}}]
 set bumps [dict create VDD 0 VSS 0 VDDA 0]
 foreach {net_name shift} [list VDD 0.0 VSS 0.5] {

@@ -24,14 +24,17 @@ if {[llength $srams] != 4} {
 
 # Place the SRAMs along the south edge as two back-to-back pairs
 # Each pair turns its pins outwards, into a channel of logic on either side.
+# The halo takes the rows under them, which leaves a strip for wires that cross
+# from one channel to the next, since no horizontal layer passes over an SRAM.
 set sram_width [expr {[[[$block findInst [lindex $srams 0]] getMaster] getWidth] / double($dbu)}]
+set sram_bottom [expr {$core_bottom + $::env(PART_SRAM_SOUTH_CHANNEL)}]
 set west_channel $::env(PART_SRAM_WEST_CHANNEL)
 set pair_channel $::env(PART_SRAM_PAIR_CHANNEL)
 set x [expr {$core_left + $west_channel}]
 foreach {first second} $srams {
-  place_macro -macro_name $first -location [list $x $core_bottom] -orientation R0
+  place_macro -macro_name $first -location [list $x $sram_bottom] -orientation R0
   set x [expr {$x + $sram_width}]
-  place_macro -macro_name $second -location [list $x $core_bottom] -orientation MY
+  place_macro -macro_name $second -location [list $x $sram_bottom] -orientation MY
   set x [expr {$x + $sram_width + $pair_channel}]
 }
 foreach name $srams {

@@ -241,10 +241,13 @@ foreach port [get_ports {s_axis_*}] {
 set ingress_ports [lsort -dictionary $ingress_ports]
 set pin_pitch [expr {3 * 0.048}]
 set pin_length 0.3
+# The router counts the notch as an obstruction, so each pin ends 0.06 um short
+# of its edge, past the M5 end-of-line spacing.
+set pin_gap 0.06
 set x [expr {$width - $margin - 2.0}]
 foreach port $ingress_ports {
   set x [expr {floor(($x - 0.012) / 0.048) * 0.048 + 0.012}]
-  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_y - $pin_length / 2}]] \
+  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_y - $pin_gap - $pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length]
   set x [expr {$x - $pin_pitch}]
 }

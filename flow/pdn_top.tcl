@@ -51,24 +51,33 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Feed the PLL from its own M8-M9 straps
+# Feed the PLL from M9 straps of its own
+# The PLL's supply pins lie on M8 across its whole width, so the domain has no
+# M8 straps, which would cross pins of the other net. Its VSS joins the top's
+# after the grid is built.
+# The straps take the columns of the top's M9 straps, so that each VSS strap
+# meets a VSS strap of the top above the domain.
+set pitch $::env(TOP_M9_STRAP_PITCH)
+set region_x0 [expr {max(0, [$pll_box xMin] - $keepout) / double($dbu)}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pll_offset [expr {fmod($core_x0 + 1.0 - $region_x0, $pitch)}]
+while {$pll_offset < 1.0} {
+  set pll_offset [expr {$pll_offset + $pitch}]
+}
 define_pdn_grid -name pll -voltage_domains PLL
-add_pdn_stripe -grid pll -layer M8 -width $::env(TOP_M8_STRAP_WIDTH) -pitch $::env(TOP_M8_STRAP_PITCH) -offset 1.0
-add_pdn_stripe -grid pll -layer M9 -width $::env(TOP_M9_STRAP_WIDTH) -pitch $::env(TOP_M9_STRAP_PITCH) -offset 1.0
-add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+add_pdn_stripe -grid pll -layer M9 -width $::env(TOP_M9_STRAP_WIDTH) -pitch $pitch -offset $pll_offset
 
-# Join the PLL's supply pins where they lie above its M1-M7 blockage
-# Pins below M8 can't take vias through the blockage, so the grid stops short of them.
-set pin_level 0
-foreach mpin [[[$pll getMaster] findMTerm VDDA] getMPins] {
-  foreach box [$mpin getGeometry] {
-    set pin_level [expr {max($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+# Drop the M9 straps onto the PLL's M8 supply pins
+set pin_level 99
+foreach name {VDDA VSS} {
+  foreach mpin [[[$pll getMaster] findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_level [expr {min($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+    }
   }
 }
-set pin_layer [[$tech findRoutingLayer $pin_level] getName]
-if {$pin_level >= 8} {
-  define_pdn_grid -name pll_pins -voltage_domains PLL -macro -cells {cle_pll}
-  add_pdn_connect -grid pll_pins -layers [list $pin_layer M9] -cut_pitch 0.114
-} else {
-  utl::warn FLW 941 "PLL supply pins on $pin_layer lie under its M1-M7 blockage, so VDDA and its VSS stay unjoined"
+if {$pin_level != 8} {
+  utl::error FLW 941 "PLL supply pins on [[$tech findRoutingLayer $pin_level] getName], not M8, where the M9 straps can reach them"
 }
+define_pdn_grid -name pll_pins -voltage_domains PLL -macro -cells {cle_pll}
+add_pdn_connect -grid pll_pins -layers {M8 M9} -cut_pitch 0.114

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Setup and hold are at the slow corner with 5% derates. Before clock tree
-synthesis the clocks are ideal. Overflow and DRC count belong to routing, and
-no run has reached it yet.
+Setup is at the slow corner. Hold is at the slow corner, and from the clock
+tree on at the fast corner too. Both carry 5% derates. Before clock tree synthesis
+the clocks are ideal. Overflow is that of global routing over the real
+capacity of each gcell edge, and the DRC count is the router's after detailed
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +55,39 @@ no run has reached it yet.
      -
      -
      - 10,915 um2 cells
+   * - `Partition to GDS <partition-route.rst>`_
+     - cle_part
+     - global route, repaired
+     - +12.4 ps
+     - 0
+     - +10.2 ps
+     - 0 (5 edges over the reserve, with free tracks)
+     -
+     - 13,767 um2 cells, 65.6% of the core
+   * - `Partition to GDS <partition-route.rst>`_
+     - cle_part
+     - GDS, extracted
+     - +7.4 ps (sign-off +7.6 ps)
+     - 0
+     - +12.6 ps (sign-off +12.2 ps)
+     - 0
+     - 0
+     - 13,881 um2 cells, 66.0% of the core
+   * - `Top to GDS <top-route.rst>`_
+     - cle_top
+     - global route, repaired
+     - -48.3 ps
+     - -1,912 ps
+     - +8.3 ps
+     - 0 (634 edges over the reserve, with free tracks)
+     -
+     - 11,552 um2 cells, 68.5%
+   * - `Top to GDS <top-route.rst>`_
+     - cle_top
+     - GDS, extracted
+     - -24.3 ps
+     - -364 ps
+     - +8.3 ps
+     - 0
+     - 272
+     - 11,552 um2 cells, 68.5%

@@ -694,7 +694,8 @@ if {$level eq "cle_top"} {
       continue
     }
     set box [lindex $boxes 0]
-    set on_notch [expr {([::um [$box yMax]] == $notch_y && [::um [$box xMin]] >= $notch_x) ||
+    # The ingress pins end up to 0.1 um short of the notch's edge
+    set on_notch [expr {(abs([::um [$box yMax]] - $notch_y + 0.05) <= 0.05 + 1e-6 && [::um [$box xMin]] >= $notch_x) ||
                         ([::um [$box xMin]] == $notch_x && [::um [$box yMin]] >= $notch_y)}]
     set on_west [expr {[$box xMin] == [$die xMin]}]
     set on_south [expr {[$box yMin] == [$die yMin]}]

@@ -8,6 +8,8 @@ import sys
 
 SIZE_UM = 40.0
 GRID_UM = 0.001
+# The grid reaches the supply pins from M9, above the M1 to M7 obstruction.
+SUPPLY_LAYER = "M8"
 
 
 def fail(problems, text):
@@ -184,8 +186,10 @@ def check_lef(macro, tech, tracks, problems):
             if not all(on_grid(v, grid) for v in box):
                 fail(problems, f"pin {name} is off the {grid} um grid: {box}")
             if pin["use"] in ("POWER", "GROUND"):
-                if layer not in ("M5", "M6"):
-                    fail(problems, f"supply pin {name} is on {layer}, not M5 or M6")
+                if layer != SUPPLY_LAYER:
+                    fail(problems, f"supply pin {name} is on {layer}, not {SUPPLY_LAYER}")
+                if macro["obs"].get(layer):
+                    fail(problems, f"supply pin {name} lies under the obstruction on {layer}")
                 continue
             if layer not in ("M4", "M5"):
                 fail(problems, f"pin {name} is on {layer}, not M4 or M5")

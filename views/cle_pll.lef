@@ -166,22 +166,22 @@ MACRO cle_pll
     DIRECTION INOUT ;
     USE POWER ;
     PORT
-      LAYER M6 ;
-        RECT 0.000 1.664 40.000 2.208 ;
-        RECT 0.000 11.904 40.000 12.448 ;
-        RECT 0.000 22.144 40.000 22.688 ;
-        RECT 0.000 32.384 40.000 32.928 ;
+      LAYER M8 ;
+        RECT 0.000 1.136 40.000 2.736 ;
+        RECT 0.000 11.376 40.000 12.976 ;
+        RECT 0.000 21.616 40.000 23.216 ;
+        RECT 0.000 31.856 40.000 33.456 ;
     END
   END VDDA
   PIN VSS
     DIRECTION INOUT ;
     USE GROUND ;
     PORT
-      LAYER M6 ;
-        RECT 0.000 6.784 40.000 7.328 ;
-        RECT 0.000 17.024 40.000 17.568 ;
-        RECT 0.000 27.264 40.000 27.808 ;
-        RECT 0.000 37.504 40.000 38.048 ;
+      LAYER M8 ;
+        RECT 0.000 6.256 40.000 7.856 ;
+        RECT 0.000 16.496 40.000 18.096 ;
+        RECT 0.000 26.736 40.000 28.336 ;
+        RECT 0.000 36.976 40.000 38.576 ;
     END
   END VSS
   OBS

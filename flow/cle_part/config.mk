@@ -12,6 +12,13 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Corners
+# Every stage times and repairs setup at the slow corner and hold at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
 # Outline
 # The die is snapped to whole sites and rows. Mirrored copies land on the top's
 # M4 and M5 tracks (0.048 um) only if twice a side, less one track, is a whole
@@ -34,6 +41,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan_part.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PART_SRAM_WEST_CHANNEL ?= 16
 export PART_SRAM_PAIR_CHANNEL ?= 28
+export PART_SRAM_SOUTH_CHANNEL ?= 2.16
 export PART_PIN_CORNER_GAP ?= 2.0
 export PART_PIN_SPAN ?= 60
 export MACRO_PLACE_HALO = 2 2
@@ -56,3 +64,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 export TNS_END_PERCENT = 100
+
+
+# Clock tree and routing
+include $(FLOW_DIR)/cle_part/route.mk
+
+# Flow checks
+# Each stage with a free hook reports its unconstrained endpoints, macros,
+# supply pins and unrouted nets for the flow check.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_flow_checks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_flow_checks.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_flow_checks.tcl

@@ -6,7 +6,7 @@ export PLATFORM = asap7
 export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Netlist and libraries
-# PART_VIEWS, PLL_LEF and PLL_LIB come from the Makefile.
+# PART_VIEWS, PLL_LEF, PLL_LIB and PLL_LIB_FAST come from the Makefile.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
@@ -14,6 +14,15 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
   $(PART_VIEWS)/cle_part.lef $(PLL_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(PART_VIEWS)/cle_part_ss.lib $(PLL_LIB)
+
+# Corners
+# Every stage times and repairs setup at the slow corner and hold at both, with
+# the partition's and the PLL's view of each corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LIB_FAST)
+export HOLD_SLACK_MARGIN = 10
 
 # Outline
 # A W x H rectangle with W = 1.6 H, less its northeast corner of 0.4 W x 0.45 H.
@@ -70,3 +79,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export TNS_END_PERCENT = 100
+
+# Clock tree and routing
+include $(FLOW_DIR)/cle_top/route.mk
+
+# Flow checks
+# Each stage with a free hook reports its unconstrained endpoints, macros,
+# supply pins and unrouted nets for the flow check.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_flow_checks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_flow_checks.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_flow_checks.tcl
