@@ -31,8 +31,8 @@ step xprop
 step function-part
 step function-top
 
-# Flow at full size, as far as it goes, and its checks
-for target in ${CI_FLOW_TARGETS:-place-part views-part place-top floorplan-check flow-check early-part early-top eqcheck-part eqcheck-top}; do
+# Flow at full size through GDS at both levels, and its checks
+for target in ${CI_FLOW_TARGETS:-gds-part views-part gds-top floorplan-check flow-check early-part early-top eqcheck-part eqcheck-top}; do
   step "$target"
 done
 
