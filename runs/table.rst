@@ -91,3 +91,12 @@ routing.
      - 0
      - 272
      - 11,552 um2 cells, 68.5%
+   * - `First partition sign-off <partition-signoff-first.rst>`_
+     - cle_part
+     - whole sign-off, SIGNOFF FAIL
+     - +7.6 ps
+     - 0
+     - +12.2 ps
+     -
+     - 0 (deck)
+     - 30,297 um2 die
