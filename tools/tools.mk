@@ -23,3 +23,8 @@ PNR_ROUTE_REPAIR = $(abspath $(TOOLS_DIR)route_repair.tcl)
 # $(call sim_run,TOP,PARAMETERS,SOURCES,PLUSARGS)
 SIM_EXE ?= poppy
 sim_run = $(SIM_EXE) sim --error-exit 1 --threads 1 -timeout 100000000 --top $(1) $(addprefix -G,$(2)) $(3) $(4)
+
+# Gate-level runs of the routed netlists, four-state, with the cells' timing off
+# $(call sim_netlist_run,TOP,PARAMETERS,SOURCES,PLUSARGS)
+SIM_NETLIST_THREADS ?= 3
+sim_netlist_run = $(SIM_EXE) sim --error-exit 1 --threads $(SIM_NETLIST_THREADS) -nospecify -timeout 10000000000 --top $(1) $(addprefix -G,$(2)) $(3) $(4)
