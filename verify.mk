@@ -26,16 +26,16 @@ EQ_REMOVED_PORTS := scan_out
 EQ_PART_CLOCKS := clk_core
 EQ_TOP_CLOCKS := ref_clk s_axis_aclk m_axis_aclk ring_clk scan_clk
 
-.PHONY: eqcheck-part eqcheck-top flow-check early-part early-top
+.PHONY: equiv-part equiv-top flow-check early-part early-top
 
 # Equivalence of the last netlists with the RTL
-eqcheck-part: $(EQ_PART_NETLIST)
+equiv-part: $(EQ_PART_NETLIST)
 	$(call eq_prove,$(EQ_BUILD)/cle_part,cle_part,$(EQ_PART_NETLIST),\
 	  $(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib,-G LANES=$(LANES) -I rtl,\
 	  $(RTL_FILES),$(EQ_PART_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(EQ_PART_HINTS))
 
 # The partitions and the PLL are compared at their pins
-eqcheck-top: $(EQ_TOP_NETLIST)
+equiv-top: $(EQ_TOP_NETLIST)
 	$(call eq_prove,$(EQ_BUILD)/cle_top,cle_top,$(EQ_TOP_NETLIST),\
 	  $(call corner_libs,SS) $(SRAM_LIBS),--blackbox cle_part --blackbox cle_pll -I rtl,\
 	  $(RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(EQ_TOP_HINTS))

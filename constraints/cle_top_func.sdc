@@ -84,11 +84,10 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # PLL
 # The PLL view has no timing checks, so the configuration pins end paths by an output delay on the PLL's own reference.
 set_output_delay 0 -clock ref_clk [get_pins {u_pll/EN u_pll/MULT_INT[*] u_pll/MULT_FRAC[*]}]
-# LOCK is asynchronous and enters the core reset and the ring's status only through synchronizers, so it is bounded to one core cycle.
-# OpenSTA warns that LOCK is not a start point, and still starts the bounded paths there.
-set_max_delay 707.65 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-# LOCK is asynchronous, so it has no hold check.
-set_false_path -hold -from [get_pins u_pll/LOCK]
+# LOCK is launched by the PLL's reference clock and enters the core reset and the ring's status only through synchronizers, so it is bounded to one core cycle.
+set_max_delay 707.65 -ignore_clock_latency -through [get_pins u_pll/LOCK]
+# The reference clock is asynchronous to the clocks that sample LOCK, so it has no hold check.
+set_false_path -hold -through [get_pins u_pll/LOCK]
 # The PLL configuration is static while the PLL is locked, because PLL_MULT writes are refused while EN is 1. It is bounded to one ring cycle.
 set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_pll/EN u_pll/MULT_INT[*] u_pll/MULT_FRAC[*]}]
 # The PLL configuration is static while the PLL is locked, so it has no hold check.

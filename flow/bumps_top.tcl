@@ -67,9 +67,15 @@ foreach strap $straps {
   incr joined
 }
 puts "Joined $joined of [llength $straps] PLL VSS straps to the top's VSS straps"
+
 if {$joined == 0} {
   utl::error FLW 943 "The PLL's VSS straps reach no VSS strap of the top"
 }
+
+# Check the ground again, now that the PLL's part is joined
+# The grid generator warns that the PLL's VSS pins are cut off, because it
+# checks before this join.
+check_power_grid -net VSS
 
 # Land the bumps on the M9 straps under each pad
 proc ::add_bump {net_name center_x center_y} {

@@ -35,7 +35,12 @@ proc ::tree_leaves {root_name} {
   return $leaves
 }
 
-# Hang each detached macro clock pin on the nearest leaf of its own tree
+# Give each detached macro clock pin a leaf buffer of its own
+# The buffer hangs on the same parent net as the nearest register leaf, so the
+# macro is clocked at the leaves' level. Hung on a leaf itself, the SRAM's pin
+# load slowed that leaf's 18 register clock pins to 88 ps of slew at TT.
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set macro_count 0
 foreach entry $::detached_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -49,17 +54,30 @@ foreach entry $::detached_clock_pins {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
     utl::error FLW 951 "No leaf of the $net_name tree for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts [format "Clock pin %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[$best findITerm A] getNet]
+
+  # Place the buffer at the pin; detailed placement moves it out of the halo
+  incr macro_count
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_${macro_count}_$net_name"]
+  set leaf_net [odb::dbNet_create $block "clknet_macro_${macro_count}_$net_name"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock pin %s/%s on %s under %s, %.1f um from the nearest leaf" $inst_name $pin_name \
+    [$leaf_net getName] [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
+detailed_placement
 
 # Time the port budgets against the built tree
 # The SDC then takes each port's delay from the register nearest the mean arrival.

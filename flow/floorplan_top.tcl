@@ -241,9 +241,10 @@ foreach port [get_ports {s_axis_*}] {
 set ingress_ports [lsort -dictionary $ingress_ports]
 set pin_pitch [expr {3 * 0.048}]
 set pin_length 0.3
-# The router counts the notch as an obstruction, so each pin ends 0.06 um short
-# of its edge, past the M5 end-of-line spacing.
-set pin_gap 0.06
+# The router takes the notch's obstruction as wide metal, so each pin ends
+# 0.096 um short of its edge, past M5's wide-metal spacing of 0.072 um and its
+# end-of-line keep-out.
+set pin_gap 0.096
 set x [expr {$width - $margin - 2.0}]
 foreach port $ingress_ports {
   set x [expr {floor(($x - 0.012) / 0.048) * 0.048 + 0.012}]

@@ -101,6 +101,19 @@ def read_messages(path):
 
 
 # Walk the stages until one is missing or older than the one before
+# A supply net found cut off is whole again if a later grid check in the same
+# log says so, as after a join that a hook makes once the grid is built
+CUT_NET = re.compile(r"Cut off from the main part of net (\S+):")
+
+
+def superseded_cut(text, later_lines):
+    match = CUT_NET.search(text)
+    if not match:
+        return False
+    whole = f"[INFO PSM-0040] All shapes on net {match.group(1)} are connected."
+    return any(whole in line for line in later_lines)
+
+
 def reached_stages(logs):
     reached = []
     last_time = 0.0
@@ -205,23 +218,27 @@ def check_level(args, pending, messages):
             judge.fail("log", f"missing {path}")
             continue
         with open(path, errors="replace") as log:
-            for line in log:
-                match = MESSAGE.search(line)
-                if not match:
-                    continue
-                severity, code, text = match.groups()
-                if severity != "WARNING":
-                    judge.fail("log", f"{log_name}: {severity} {code} {text[:160]}")
-                elif code not in messages:
-                    if (log_name, code) not in unclassified:
-                        unclassified.add((log_name, code))
-                        judge.fail("log", f"{log_name}: unclassified warning {code} {text[:160]}")
-                elif messages[code] != "other":
-                    # Each stage reads the constraints again from its own copy
-                    message = SDC_PLACE.sub("", text)
-                    entry = f"{code} {message[:160]}"
-                    if entry not in found[messages[code]]:
-                        found[messages[code]].append(entry)
+            lines = log.readlines()
+        for number, line in enumerate(lines):
+            match = MESSAGE.search(line)
+            if not match:
+                continue
+            severity, code, text = match.groups()
+            if code == "PSM-9098" and superseded_cut(text, lines[number + 1:]):
+                print(f"note: {log_name}: {code} on a net that a later grid check finds whole", flush=True)
+                continue
+            if severity != "WARNING":
+                judge.fail("log", f"{log_name}: {severity} {code} {text[:160]}")
+            elif code not in messages:
+                if (log_name, code) not in unclassified:
+                    unclassified.add((log_name, code))
+                    judge.fail("log", f"{log_name}: unclassified warning {code} {text[:160]}")
+            elif messages[code] != "other":
+                # Each stage reads the constraints again from its own copy
+                message = SDC_PLACE.sub("", text)
+                entry = f"{code} {message[:160]}"
+                if entry not in found[messages[code]]:
+                    found[messages[code]].append(entry)
     print(f"Read the logs of {len(reached)} stages", flush=True)
 
     # Unconstrained endpoints

@@ -32,7 +32,7 @@ step function-part
 step function-top
 
 # Flow at full size through GDS at both levels, and its checks
-for target in ${CI_FLOW_TARGETS:-gds-part views-part gds-top floorplan-check flow-check early-part early-top eqcheck-part eqcheck-top}; do
+for target in ${CI_FLOW_TARGETS:-gds-part views-part gds-top floorplan-check flow-check early-part early-top equiv-part equiv-top}; do
   step "$target"
 done
 

@@ -107,7 +107,7 @@ library (cle_pll_ss) {
       related_ground_pin : VSS;
     }
 
-    /* Outputs, without arcs, so only their load limits are stated */
+    /* Clock output, whose clock is defined at the pin, so it has no arc */
     pin (CLKOUT) {
       direction : output;
       clock : true;
@@ -122,6 +122,25 @@ library (cle_pll_ss) {
       max_transition : 160;
       related_power_pin : VDDA;
       related_ground_pin : VSS;
+
+      /* The lock detector runs on the reference clock, so LOCK changes after a REFCLK edge */
+      timing () {
+        related_pin : "REFCLK";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (scalar) {
+          values ("180");
+        }
+        cell_fall (scalar) {
+          values ("180");
+        }
+        rise_transition (scalar) {
+          values ("60");
+        }
+        fall_transition (scalar) {
+          values ("60");
+        }
+      }
     }
   }
 }
