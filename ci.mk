@@ -29,7 +29,8 @@ unit-cov:
 	tail -3 $(BUILD)/unit/cov/run.log
 
 # Bench and mutants through sign-off, one level at a time
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joins from RTL freeze on.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-part:
 	signoff run signoff/cle_part.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/ci-part

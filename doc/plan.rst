@@ -276,6 +276,43 @@ what the partitions need at 63% utilization and what the top region needs
 for two rows of 84 um macros with their halos. The first estimate is
 W = 512 um and H = 320 um. The outline is fixed at RTL freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen, and the outline below is fixed with it. After the freeze
+an RTL change needs a reason from a report, a review or a failing test.
+
+The partition's core must hold its synthesized cells (11,260 um2 at the
+first synthesis, LANES = 2), the scan flops that replace its 23,250 flops
+(0.0729 um2 more each) and its four 16.72 x 84 um SRAMs at 63%::
+
+   (11,260 + 23,250 x 0.0729 + 4 x 16.72 x 84) um2 / 0.63 = 29,481 um2
+
+With W = 1.6 H, each partition takes (0.6 W - 12) / 2 by (H - 12) / 2, less a
+1.08 um core margin on each side, which holds 29,481 um2 from H = 367.1 um.
+The top region needs two rows of 84 um macros and their halos in 0.55 H,
+which is only H = 320 um, so the partitions set the outline. A mirrored copy
+lands on the top's M4 and M5 tracks only if twice its side, less one track,
+is a whole number of 0.048 um tracks, and its die is snapped to whole sites
+and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition outline
+     - 170.532 x 177.66 um (core 168.372 x 175.5 um, 62.9% at the first
+       synthesis)
+   * - Top outline
+     - W x H = 588.8 x 368 um less the notch of 235.52 x 165.6 um
+   * - Partition block
+     - 2 x 170.532 + 12 = 353.06 um wide (0.6 W = 353.28 um) and
+       2 x 177.66 + 12 = 367.32 um high
+   * - die_area_um2
+     - 588.8 x 368 - 235.52 x 165.6 = 177,676 um2 at the top, 30,297 um2 a
+       partition
+
 - The four partitions form a 2 x 2 block filling the west part, x < 0.6 W,
   with 12 um channels in a cross between them. They are one master, placed
   as P0 southwest R0, P1 southeast MY, P2 northwest MX and P3 northeast

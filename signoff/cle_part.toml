@@ -1,4 +1,4 @@
-include = "signoff/cle_part.limits.toml"
+include = ["signoff/cle_part.limits.toml", "signoff/cle_part.sources.toml"]
 design = "designs/cle_part.json"
 
 [files]
@@ -67,3 +67,8 @@ load_ff = 10.0
 top = "cle_part_tb"
 files = ["tb/cle_tb_pkg.sv", "tb/cle_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 30297

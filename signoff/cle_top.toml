@@ -1,4 +1,4 @@
-include = "signoff/cle_top.limits.toml"
+include = ["signoff/cle_top.limits.toml", "signoff/cle_top.sources.toml"]
 design = "designs/cle_top.json"
 patience = 3
 
@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 177677
