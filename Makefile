@@ -211,7 +211,7 @@ floorplan-check: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	$(CHECK)
 
 # Pictures of the placed levels, reduced to a few colours for runs/
-pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png
+pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png runs/cle_top_route.png
 
 runs/%_place.png: $(FLOW_BUILD)/%_place.png
 	magick $< -resize 640x640 -colors 32 -strip $@
@@ -232,6 +232,12 @@ $(FLOW_BUILD)/cle_top_place.png: $(TOP_RESULTS)/3_place.def
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
+$(FLOW_BUILD)/cle_top_route.png: $(TOP_RESULTS)/6_final.gds
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
 # Checks and continuous integration
 include ci.mk
 -include verify.mk
+include signoff.mk

@@ -100,3 +100,30 @@ routing.
      -
      - 0 (deck)
      - 30,297 um2 die
+   * - `Flow items closed <flow-items-closed.rst>`_
+     - cle_part
+     - GDS, extracted
+     - +14.1 ps
+     - 0
+     - +12.6 ps
+     - 0
+     - 0
+     - 13,814 um2 cells, 65.8% of the core
+   * - `Flow items closed <flow-items-closed.rst>`_
+     - cle_top
+     - global route, repaired
+     - -12.3 ps
+     - -12 ps
+     - +10.0 ps
+     - 0 (599 edges over the reserve, with free tracks)
+     -
+     - 11,488 um2 cells, 68.5%
+   * - `Flow items closed <flow-items-closed.rst>`_
+     - cle_top
+     - GDS, extracted
+     - +34.1 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 11,488 um2 cells, 68.5%

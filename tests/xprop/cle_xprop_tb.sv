@@ -199,7 +199,7 @@ module cle_xprop_tb;
       scan_armed <= 1'b1;
 
   // Judge the partition outputs from the first edge that finds rst_n low, since its reset asserts at once
-  wire       clk_core = dut.clk_core;
+  wire       clk_core = dut.u_part0.clk_core;
   wire [3:0] part_rst_n = {dut.u_part3.rst_n, dut.u_part2.rst_n, dut.u_part1.rst_n, dut.u_part0.rst_n};
   wire [7:0] ret_valid = {dut.u_part3.ret_valid, dut.u_part2.ret_valid, dut.u_part1.ret_valid, dut.u_part0.ret_valid};
   wire [3:0] ret_tap = {dut.u_part3.ret_tap, dut.u_part2.ret_tap, dut.u_part1.ret_tap, dut.u_part0.ret_tap};
@@ -239,8 +239,15 @@ module cle_xprop_tb;
     end
   end
 
+  // Leave scan_out out with +no_scan_out, since a netlist's chain may end on a flop without reset
+  bit scan_out_checked = 1'b1;
+
+  initial
+    if ($test$plusargs("no_scan_out"))
+      scan_out_checked = 1'b0;
+
   always @(negedge scan_clk) begin
-    if (scan_armed) begin
+    if (scan_armed && scan_out_checked) begin
       scan_checked++;
       for (int c = 0; c < 20; c++)
         if ($isunknown(scan_out[c]))
@@ -568,6 +575,8 @@ module cle_xprop_tb;
     for (int p = 0; p < 4; p++)
       if (part_edges[p] < 1)
         fail($sformatf("partition %0d never saw its reset", p));
+    if (!scan_out_checked)
+      note("scan_out not checked (+no_scan_out)");
     note($sformatf("checked cycles: s_axis %0d, m_axis %0d, ring %0d, scan %0d, partition %0d",
                    s_checked, m_checked, ring_checked, scan_checked, part_checked));
     note($sformatf("activity: tready high %0d cycles, products %0d, taps %0d, ring words %0d",
