@@ -2,6 +2,9 @@
 
 SIGNOFF_JOBS ?= 4
 
+# The project's own checks
+include signoff_sim.mk
+
 # Supply feed points, read off the routed top
 # The top is fed at its bumps, and the partition where the top's via stacks
 # land on its M5 straps.
