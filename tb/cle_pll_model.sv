@@ -12,6 +12,7 @@ module cle_pll (
   realtime     last_rise;
   realtime     ref_period;
   int unsigned ref_cycles;
+  bit          glitching;
 
   initial begin
     CLKOUT = 1'b0;
@@ -19,6 +20,7 @@ module cle_pll (
     last_rise = -1.0;
     ref_period = 0.0;
     ref_cycles = 0;
+    glitching = 1'b0;
   end
 
   // Measure the reference and count the lock time
@@ -32,7 +34,22 @@ module cle_pll (
     end else begin
       if (ref_cycles < cle_pll_pkg::lock_cycles)
         ref_cycles = ref_cycles + 1;
-      if (ref_cycles >= cle_pll_pkg::lock_cycles)
+      if (ref_cycles >= cle_pll_pkg::lock_cycles && !glitching)
+        LOCK = 1'b1;
+    end
+  end
+
+  // Drop LOCK briefly on request, with CLKOUT running on
+  // Otherwise LOCK changes only on reference edges, so this is the only loss shorter than a clk_core cycle.
+  always @(posedge CLKOUT) begin
+    if (cle_pll_pkg::glitch_ns > 0.0 && LOCK) begin
+      glitching = 1'b1;
+      #0.1;
+      LOCK = 1'b0;
+      #(cle_pll_pkg::glitch_ns);
+      glitching = 1'b0;
+      cle_pll_pkg::glitch_ns = 0.0;
+      if (EN === 1'b1 && !cle_pll_pkg::force_unlock)
         LOCK = 1'b1;
     end
   end

@@ -8,6 +8,9 @@ package cle_pll_pkg;
   // Lock lost while set
   bit force_unlock = 1'b0;
 
+  // Lock lost once for this long, just after the next CLKOUT rise
+  real glitch_ns = 0.0;
+
   // EN may fall while locked
   bit disable_expected = 1'b0;
 

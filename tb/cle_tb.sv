@@ -1938,8 +1938,28 @@ module cle_tb;
       power_up();
       load_case("b2b", c);
       load_regs(c);
-      src_gap_percent = 20;
       sink_ready_percent = 70;
+
+      // Short losses of lock while the partitions hold steps in flight
+      // The core reset then lasts only as long as its synchronizers, and every step still inside a
+      // partition must be dropped, else the engine miscounts returns and the next record never comes.
+      note("lock: losses of lock shorter than a clk_core cycle during processing");
+      src_gap_percent = 0;
+      for (int i = 0; i < 2; i++) begin
+        send_occasion(c, i);
+        wait_source(20.0, "occasion before a short loss of lock");
+        poll_status(4'b0001, 4'b0001, 2.0, "occasion before a short loss of lock");
+        #(100.0 + 300.0 * i);
+        cle_pll_pkg::glitch_ns = 0.3;
+        while (cle_pll_pkg::glitch_ns > 0.0)
+          #1.0;
+        note($sformatf("lock: LOCK low for 0.3 ns, %0d of 2", i + 1));
+        wait_core_up();
+        reg_check(REG_OCCASION, OCCASION_RESET);
+        check_status(4'b0000, "after a short loss of lock");
+        load_regs(c, 1'b0, 1'b1);
+      end
+      src_gap_percent = 20;
 
       // Ring reset while locked and busy
       note("lock: ring_rst_n alone while locked, in mid-occasion");
