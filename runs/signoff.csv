@@ -1,0 +1,18 @@
+name,figure,value
+cle_part,bench_halflag_db_x100,-383
+cle_part,bench_symbol_cycles,39177
+cle_part,bench_workload_end_ns,232758
+cle_part,bench_workload_start_ns,198514
+cle_part,cell_area_um2,13699.5
+cle_part,core_area_um2,29549.3
+cle_part,die_area_um2,30296.7
+cle_part,excepted_endpoints,16
+cle_part,exceptions,6
+cle_part,hold_slack_ns,0.012048
+cle_part,max_delays_ns,0.70765
+cle_part,period_ns,0.70765
+cle_part,power_mw,44.6722
+cle_part,setup_slack_ns,0.017952
+cle_part,synth_cells,72701
+cle_part,timed_endpoints,93362
+cle_part,wire_length_um,331007
