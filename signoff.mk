@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 4
 # The project's own checks
 include signoff_sim.mk
 include signoff_timing.mk
+include signoff_layout.mk
 
 # Supply feed points, read off the routed top
 # The top is fed at its bumps, and the partition where the top's via stacks
