@@ -6,6 +6,10 @@ set_units -time ps -capacitance fF
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 21 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# The reference keeps running in shift and reaches only the PLL, whose LOCK is held low below.
+create_clock -name ref_clk -period 8138 [get_ports ref_clk]
+set_clock_uncertainty -setup 21 [get_clocks ref_clk]
+set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 
 # Test control
 # Select scan_clk at the four clock muxes and hold the PLL disabled, as scan_mode is high in shift.

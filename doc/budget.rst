@@ -45,7 +45,7 @@ macros have only a typical view, so their cell delays carry 10%.
    * - ref_clk
      - its port, reaching only the PLL
      - 8138 ps
-     - not defined
+     - 8138 ps, with LOCK held low
    * - scan_clk
      - its port, through all four muxes
      - not defined

@@ -238,7 +238,7 @@ Clocks and modes
    * - ref_clk
      - port, reaches only the PLL
      - 8138 ps
-     - not defined
+     - 8138 ps, with LOCK held low
    * - scan_clk
      - port, through all four muxes
      - not defined
