@@ -90,6 +90,78 @@ foreach corner $::env(CORNERS) {
 }
 report_clock_skew -digits 1
 
+# Delay the port clocks' trees to the core clock's mean arrival
+# In shift every domain runs on scan_clk, so the difference between the
+# core's deep tree and a port clock's short one falls on the hold checks of
+# every path between them. A buffer chain at the root of each port clock's tree
+# removes that difference. In func the ports count from the mean arrival and
+# the crossings ignore latency, so the added delay costs them nothing.
+proc ::mean_register_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set master_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(S?DF|ASYNC)} $master_name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 961 "No register of $clock_name has an arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+if {[info exists ::env(CTS_BALANCED_CLOCKS)] && $::env(CTS_BALANCED_CLOCKS) ne ""} {
+  set target [::mean_register_arrival $::env(CTS_REFERENCE_CLOCK)]
+  set chain_master [[ord::get_db] findMaster $::env(CTS_CHAIN_BUFFER)]
+  puts [format "Mean arrival of %s at its registers: %.1f ps" $::env(CTS_REFERENCE_CLOCK) $target]
+  foreach entry $::env(CTS_BALANCED_CLOCKS) {
+    lassign [split $entry :] clock_name root_name
+    set root [$block findInst $root_name]
+    if {$root eq "NULL"} {
+      utl::error FLW 962 "No clock root $root_name for $clock_name"
+    }
+    lassign [$root getLocation] root_x root_y
+    set stages 0
+    set arrival [::mean_register_arrival $clock_name]
+    while {$target - $arrival > $::env(CTS_CHAIN_TOLERANCE) && $stages < $::env(CTS_CHAIN_MAX)} {
+      # Put one more buffer between the root's output and its loads
+      set root_net [[$root findITerm Y] getNet]
+      incr stages
+      set buffer [odb::dbInst_create $block $chain_master "clkdelay_${stages}_[string map {. _} $root_name]"]
+      set chain_net [odb::dbNet_create $block "clkdelay_net_${stages}_[string map {. _} $root_name]"]
+      $chain_net setSigType CLOCK
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm getInst] ne $root && [$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $chain_net
+        }
+      }
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm Y] connect $chain_net
+      $buffer setLocation $root_x $root_y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      set root $buffer
+      estimate_parasitics -placement
+      set arrival [::mean_register_arrival $clock_name]
+    }
+    puts [format "Clock %s: %d delay buffers, mean arrival %.1f ps" $clock_name $stages $arrival]
+    if {$target - $arrival > $::env(CTS_CHAIN_TOLERANCE)} {
+      utl::error FLW 963 "$clock_name stays [format %.1f [expr {$target - $arrival}]] ps ahead of $::env(CTS_REFERENCE_CLOCK)"
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

@@ -188,6 +188,21 @@ foreach {first second} $store {
   set x [expr {$x + 2 * $store_width + $::env(TOP_STORE_PAIR_CHANNEL)}]
 }
 
+# Keep the four clock muxes as they are
+# Timing repair would otherwise clone an AO22 that drives a clock, and the copies
+# would split that clock's root.
+set clock_mux_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "*clock_mux.u_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clock_mux_cells
+  }
+}
+if {$clock_mux_cells != 8} {
+  utl::error FLW 938 "Found $clock_mux_cells clock-mux cells, where the four muxes have 8"
+}
+puts "Kept $clock_mux_cells clock-mux cells from repair"
+
 # Keep the bypass mux next to CLKOUT, just outside the keep-out
 set clock_net [[$pll_inst findITerm CLKOUT] getNet]
 set mux NULL

@@ -9,12 +9,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export CTS_DETACHED_PINS = fakeram_256x128/clk fakeram7_256x256/clk
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+# The port clocks' trees are delayed to the core clock's mean arrival at its
+# registers, within 20 ps, so that shift paths between domains see little skew.
+export CTS_REFERENCE_CLOCK = clk_core
+export CTS_BALANCED_CLOCKS = s_axis_aclk:u_clock_reset.u_s_clock_mux.u_ao \
+  m_axis_aclk:u_clock_reset.u_m_clock_mux.u_ao ring_clk:u_clock_reset.u_ring_clock_mux.u_ao
+export CTS_CHAIN_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_CHAIN_TOLERANCE = 20
+export CTS_CHAIN_MAX = 48
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Routing
-# Signals use M2 to M7 and the supply M8 and M9. The routed repair is left out
-# here: on the top it stopped with an internal error in its first extraction.
+# Signals use M2 to M7 and the supply M8 and M9. The routed repair does not
+# run inside the router's session here, where it stopped with an internal error
+# in its first extraction. It runs on the saved database as a timing ECO of its
+# own (route_eco.tcl), in func and shift together.
 
 # Final report and GDS
 # PART_GDS comes from the Makefile.
