@@ -10,6 +10,8 @@ include signoff_layout.mk
 # Supply feed points, read off the routed top
 # The top is fed at its bumps, and the partition where the top's via stacks
 # land on its M5 straps.
+# Points stand 2 um apart along each bump landing.
+SOURCES_STEP ?= 2.0
 POWER_SOURCES := signoff/cle_top.sources.toml signoff/cle_part.sources.toml
 SOURCES_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))
@@ -18,7 +20,7 @@ SOURCES_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/faker
 
 power-sources: $(TOP_RESULTS)/6_final.gds scripts/power_sources.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SOURCES_LEFS="$(SOURCES_LEFS)" SOURCES_DEF=$(TOP_RESULTS)/6_final.def \
-	SOURCES_PARTITION=cle_part SOURCES_TOP_OUT=signoff/cle_top.sources.toml \
+	SOURCES_PARTITION=cle_part SOURCES_STEP=$(SOURCES_STEP) SOURCES_TOP_OUT=signoff/cle_top.sources.toml \
 	SOURCES_PART_OUT=signoff/cle_part.sources.toml \
 	$(VIEWER_EXE) -exit -no_splash scripts/power_sources.tcl
 

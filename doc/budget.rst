@@ -390,6 +390,53 @@ repeaters, about 245 ps of wire and repeaters after the launch register, plus
 the port input buffer and the variation (estimate), so 3500 ps leaves both
 levels over 100 ps.
 
+Routed partition
+----------------
+
+These figures are measured on the routed partition by its whole sign-off
+run (SIGNOFF PASS, recorded in ``runs/signoff.csv``) and replace the
+estimates above where the two differ. The outline is the frozen one of the
+specification, 170.532 x 177.66 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Measured
+   * - Clock latency from the partition's clock pin, mean at the registers, SS
+     - 365 ps
+     - 241 ps
+   * - Clock skew at the registers
+     -
+     - 21.5 ps
+   * - Skew of the port registers
+     - 30 ps
+     - 13.0 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 37.8 ps
+   * - Worst setup slack, func, SS / TT / FF
+     - met
+     - +18.0 / +84.2 / +114.8 ps
+   * - Worst hold slack, func, SS / TT / FF
+     - met
+     - +28.2 / +19.3 / +12.0 ps
+   * - Worst setup and hold slack, shift, SS
+     - met
+     - +6,201 / +28.2 ps
+   * - Static IR at TT, fed at the top's 448 via-stack landings a rail
+     - 0.7%
+     - 0.51% (VSS)
+   * - Power at TT in the workload run
+     -
+     - 44.7 mW
+
+The port budgets of the tables above hold with these figures, since every
+port path passes sign-off with them. Flat timing across both levels (the
+project's own check) then judges the paths that cross a partition pin with
+both trees as built.
+
 Exceptions
 ----------
 

@@ -115,10 +115,14 @@ proc ::add_bump {net_name center_x center_y} {
   return $landed
 }
 
-# Place VDD and VSS bumps on two offset grids, one pitch apart on each rail
-# A bump goes only where its pad lies wholly in the top's own area and clear of the PLL's supply.
-set pitch $::env(TOP_BUMP_PITCH)
+# Place VDD and VSS bumps on one square lattice, the rails alternating like a checkerboard
+# A bump goes only where its pad lies wholly in the top's own area and clear of
+# the PLL's supply. Rows are spaced evenly so that one row runs along the
+# notch's south edge and one along the die's south edge, because cells there
+# are otherwise fed from one side only.
+set spacing_limit $::env(TOP_BUMP_SPACING)
 set pad $::env(TOP_BUMP_SIZE)
+set edge $::env(TOP_BUMP_EDGE)
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
@@ -134,25 +138,33 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
   }
 }
 set region [lmap value [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]] {expr {$value / double($dbu)}}]
+set span [expr {$notch_y - $pad - 2 * $edge}]
+set spacing [expr {$span / ceil($span / $spacing_limit)}]
+set row_anchor [expr {$notch_y - $edge - $pad / 2}]
+set column_anchor [expr {$width - $edge - $pad / 2}]
+puts [format "Bump lattice: %.3f um between neighbours, rows from y = %.3f, columns from x = %.3f" \
+  $spacing $row_anchor $column_anchor]
 set bumps [dict create VDD 0 VSS 0 VDDA 0]
-foreach {net_name shift} [list VDD 0.0 VSS 0.5] {
-  for {set row 0} {($row + 0.5 + $shift) * $pitch + $pad / 2 <= $height} {incr row} {
-    set y [expr {($row + 0.5 + $shift) * $pitch}]
-    for {set column 0} {($column + 0.5 + $shift) * $pitch + $pad / 2 <= $width} {incr column} {
-      set x [expr {($column + 0.5 + $shift) * $pitch}]
-      set x0 [expr {$x - $pad / 2}]
-      set x1 [expr {$x + $pad / 2}]
-      set y0 [expr {$y - $pad / 2}]
-      set y1 [expr {$y + $pad / 2}]
-      if {$x1 > $notch_x && $y1 > $notch_y} {
-        continue
-      }
-      if {$x1 > [lindex $region 0] && $x0 < [lindex $region 2] && $y1 > [lindex $region 1] && $y0 < [lindex $region 3]} {
-        continue
-      }
-      if {[::add_bump $net_name $x $y] > 0} {
-        dict incr bumps $net_name
-      }
+set first_row [expr {-int(floor(($row_anchor - $edge - $pad / 2) / $spacing + 1e-6))}]
+set last_row [expr {int(floor(($height - $edge - $pad / 2 - $row_anchor) / $spacing + 1e-6))}]
+set last_column [expr {int(floor(($column_anchor - $edge - $pad / 2) / $spacing + 1e-6))}]
+for {set row $first_row} {$row <= $last_row} {incr row} {
+  set y [expr {$row_anchor + $row * $spacing}]
+  for {set column 0} {$column <= $last_column} {incr column} {
+    set x [expr {$column_anchor - $column * $spacing}]
+    set x0 [expr {$x - $pad / 2}]
+    set x1 [expr {$x + $pad / 2}]
+    set y0 [expr {$y - $pad / 2}]
+    set y1 [expr {$y + $pad / 2}]
+    if {$x1 > $notch_x && $y1 > $notch_y} {
+      continue
+    }
+    if {$x1 > [lindex $region 0] && $x0 < [lindex $region 2] && $y1 > [lindex $region 1] && $y0 < [lindex $region 3]} {
+      continue
+    }
+    set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    if {[::add_bump $net_name $x $y] > 0} {
+      dict incr bumps $net_name
     }
   }
 }

@@ -40,8 +40,10 @@ proc ::write_sources {path title points} {
 }
 
 # Take the top's feed points at the bumps
-# Each bump's pin shapes are where its pad lands on the M9 straps, so one
-# point is taken at the centre of each.
+# Each bump's pin shapes are where its pad lands on the M9 straps. The pad
+# feeds each strap along the whole shape, so points stand along its length at
+# a fixed step.
+set step [expr {$::env(SOURCES_STEP) * $dbu}]
 set top_points [dict create]
 foreach net_name {VDD VSS VDDA} {
   set bterm [$block findBTerm $net_name]
@@ -54,10 +56,22 @@ foreach net_name {VDD VSS VDDA} {
       if {[[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-      dict lappend top_points $net_name [list M9 $x $y]
-      incr count
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set length [expr {max($width, $height)}]
+      set points_along [expr {max(1, int(floor($length / $step)))}]
+      for {set index 0} {$index < $points_along} {incr index} {
+        set along [expr {($index + 0.5) * $length / $points_along}]
+        if {$height >= $width} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+          set y [expr {([$box yMin] + $along) / $dbu}]
+        } else {
+          set x [expr {([$box xMin] + $along) / $dbu}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        }
+        dict lappend top_points $net_name [list M9 $x $y]
+        incr count
+      }
     }
   }
   puts "Top feed points on $net_name: $count"

@@ -61,12 +61,15 @@ export TOP_M8_STRAP_WIDTH ?= 1.6
 export TOP_M8_STRAP_PITCH ?= 12.8
 export TOP_M9_STRAP_WIDTH ?= 1.6
 export TOP_M9_STRAP_PITCH ?= 6.4
-# Bumps of 16 um, 50 um apart on each rail, dropped 1.3% at 1.6 W/mm2, and the
-# drop grows with density times pitch squared. The partitions draw about
-# 4 W/mm2 (121 mW at TT on 0.030 mm2), so 1.8% needs 50 * sqrt(1.8 / 1.3 * 1.6 / 4)
-# = 37 um, taken down to 36 um.
+# Bumps of 16 um on a square lattice, VDD and VSS alternating. At 25.5 um
+# between neighbours (36 um on each rail) sign-off read 2.62% of drop at the
+# notch's south edge, where cells were fed from one side, and 2.0% inside the
+# top region. Rows now run along both edges, and the drop grows with the square
+# of the spacing, so 1.8% with 15% in hand inside needs at most
+# 25.5 * sqrt(1.53 / 2.0) = 22.3 um, taken down to 21 um.
 export TOP_BUMP_SIZE ?= 16
-export TOP_BUMP_PITCH ?= 36
+export TOP_BUMP_SPACING ?= 21
+export TOP_BUMP_EDGE ?= 1
 
 # Placement
 export SLVT_LIMIT = 32
