@@ -31,6 +31,7 @@ module cle_clock_reset (
     wire m_core_sync_n;
     wire r_core_sync_n;
     wire r_core_arst_n;
+    wire m_core_arst_n;
 
     // Clock selection for scan
     cle_clock_mux u_core_clock_mux (
@@ -114,8 +115,16 @@ module cle_clock_reset (
         .q(m_core_sync_n)
     );
 
+    // The m side takes the core reset source through a reset synchronizer, so
+    // that it still stops at once but releases on its own clock.
+    cle_reset_sync u_m_core_reset (
+        .clk(m_clk),
+        .arst_n(core_arst_n),
+        .rst_n(m_core_arst_n)
+    );
+
     assign s_core_up = s_core_sync_n;
-    assign m_core_up = m_core_sync_n & core_arst_n;
+    assign m_core_up = m_core_sync_n & m_core_arst_n;
 
     // Core state seen from the ring
     // The core synchronizer holds its last value while clk_core is stopped, so

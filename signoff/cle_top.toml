@@ -42,6 +42,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Clock-domain crossings
+# Scan links come first, since a chain can end on a register that another entry names.
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_ingress.memory", "u_egress.read_gray", "u_ring.word_valid[7]"]
+to = ["u_part*.scan_in", "scan_out"]
+reason = "scan chain links, which carry data only in shift, where every domain runs on scan_clk; in func scan_en deselects every scan input and scan_out is not read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.core_state[1]", "u_egress.m_acknowledge", "u_egress.m_request", "u_egress.write_gray", "u_engine.u_sequencer.busy", "u_ingress.core_state[1]", "u_ingress.read_gray", "u_ingress.s_acknowledge", "u_ingress.s_request", "u_ingress.write_gray", "u_egress.read_gray", "u_regs.acc_ack", "u_ring.acc_req"]
+reason = "Gray pointers, the FIFO reset hand-over, the ring access request and acknowledge, and the busy status, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_pll.LOCK", "u_clock_reset.u_core_reset_sync.settle"]
+reason = "the core reset source, core_rst_n and (LOCK or scan_mode), asserts each domain's reset synchronizer at once and is released through it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.acc_write", "u_ring.acc_store", "u_ring.acc_data", "u_ring.acc_addr"]
+to = ["u_regs.take_write", "u_regs.take_store", "u_regs.take_data", "u_regs.take_addr"]
+reason = "a ring access is held in the node while its request is raised, and the core takes it once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_status", "u_regs.acc_rdata"]
+to = ["u_ring.result_status", "u_ring.result_data"]
+reason = "an access's status and read data are held in the core until the ring has seen the acknowledge through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.memory"]
+to = ["u_ingress.head"]
+reason = "ingress FIFO words are read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.memory"]
+to = ["u_egress.next_beat"]
+reason = "results FIFO words are read only below the synchronized Gray write pointer"
+
+
 # Outline fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"
