@@ -43,12 +43,19 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # Clock-domain crossings
-# Scan links come first, since a chain can end on a register that another entry names.
+# Scan links come first, since a chain can end on a register that another
+# entry names. Which register ends each chain follows the stitch by location.
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_ingress.memory", "u_egress.read_gray", "u_ring.word_valid[7]"]
-to = ["u_part*.scan_in", "scan_out"]
-reason = "scan chain links, which carry data only in shift, where every domain runs on scan_clk; in func scan_en deselects every scan input and scan_out is not read"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan chain links into the partitions, which carry data only in shift, where every domain runs on scan_clk; in func scan_en deselects every scan input"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last register of each chain drives its scan_out, which carries data only in shift, where every domain runs on scan_clk; in func scan_out is not read"
 
 [[crossing]]
 scheme = "synchroniser"
