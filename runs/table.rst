@@ -127,3 +127,30 @@ routing.
      - 0
      - 0
      - 11,488 um2 cells, 68.5%
+   * - `Shift timing and IR at the top <top-shift-and-ir.rst>`_, balanced port clocks
+     - cle_top
+     - GDS after the routed ECO
+     - +13.8 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - 0
+     - 11,660 um2 cells, 68.6%
+   * - `Shift timing and IR at the top <top-shift-and-ir.rst>`_, M9 straps of 2.4 um
+     - cle_top
+     - GDS after the routed ECO
+     - -15.1 ps
+     -
+     - +12.2 ps
+     -
+     - 195 (M9 spacing)
+     -
+   * - `Shift timing and IR at the top <top-shift-and-ir.rst>`_, m_axis reset synchronizer, final
+     - cle_top
+     - GDS after the routed ECO
+     - +20.4 ps
+     - 0
+     - +12.4 ps
+     - 0 (669 edges over the reserve, with free tracks)
+     - 0
+     - 11,808 um2 cells, 68.6%
