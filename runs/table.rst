@@ -154,3 +154,21 @@ routing.
      - 0 (669 edges over the reserve, with free tracks)
      - 0
      - 11,808 um2 cells, 68.6%
+   * - `Partition sign-off pass <partition-signoff-pass.rst>`_
+     - cle_part
+     - whole sign-off, SIGNOFF PASS
+     - +18.0 ps
+     - 0
+     - +12.0 ps
+     -
+     - 0 (deck)
+     - 30,297 um2 die
+   * - `First whole sign-off of the top <top-signoff-first.rst>`_
+     - cle_top
+     - whole sign-off
+     - met in func and shift
+     - 0
+     - -3.3 ps (one shift endpoint at FF)
+     -
+     - see the record
+     - 177,676 um2 die

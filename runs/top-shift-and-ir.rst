@@ -70,6 +70,10 @@ Static IR
      - 397
      - 2.02%
      - 3.47%
+   * - Same lattice, final layout with the m_axis reset synchronizer
+     - 397
+     - 2.06%
+     - 2.85%
 
 Each figure is the sign-off command's static drop at TT. The first two rows
 were worst at the notch's south edge, where the old lattice fed the cells
