@@ -310,8 +310,9 @@ and rows.
      - 2 x 170.532 + 12 = 353.06 um wide (0.6 W = 353.28 um) and
        2 x 177.66 + 12 = 367.32 um high
    * - die_area_um2
-     - 588.8 x 368 - 235.52 x 165.6 = 177,676 um2 at the top, 30,297 um2 a
-       partition
+     - 588.8 x 368 = 216,678 um2 at the top (the bounding rectangle, as
+       sign-off reports it), of which 588.8 x 368 - 235.52 x 165.6 =
+       177,676 um2 lie outside the notch, and 30,297 um2 a partition
 
 - The four partitions form a 2 x 2 block filling the west part, x < 0.6 W,
   with 12 um channels in a cross between them. They are one master, placed

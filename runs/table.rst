@@ -170,5 +170,5 @@ routing.
      - 0
      - -3.3 ps (one shift endpoint at FF)
      -
-     - see the record
-     - 177,676 um2 die
+     - 792 (M6.W.2, deck)
+     - 216,678 um2 die
