@@ -1,6 +1,6 @@
 # Checks of the flow's results
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # The proofs run in a real folder, since the equivalence checker refuses links
 VERIFY_BUILD := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))
