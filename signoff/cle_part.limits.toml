@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: 170.532 x 177.66 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30297

@@ -67,8 +67,3 @@ load_ff = 10.0
 top = "cle_part_tb"
 files = ["tb/cle_tb_pkg.sv", "tb/cle_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
-
-# Outline fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 30297

@@ -84,3 +84,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 50400
+
+# Outline at RTL freeze: 588.8 x 368 um bounding rectangle, from 63% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 216679

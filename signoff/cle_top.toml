@@ -90,10 +90,3 @@ scheme = "qualified"
 from = ["u_egress.memory"]
 to = ["u_egress.next_beat"]
 reason = "results FIFO words are read only below the synchronized Gray write pointer"
-
-
-# Outline fixed at RTL freeze
-# Sign-off reports the die's bounding rectangle, W x H = 588.8 x 368 um.
-[[goal]]
-figure = "die_area_um2"
-max = 216679
