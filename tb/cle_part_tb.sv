@@ -143,6 +143,15 @@ module cle_part_tb;
     return 16'(wide);
   endfunction
 
+  // Products of stream s of a written row at phase 0, the same in both lanes
+  function automatic logic [63:0] products_phase0(input logic [127:0] row, input int s);
+    logic [63:0] value;
+    value[15:0] = product_phase0(row[32 * s +: 16]);
+    value[31:16] = product_phase0(row[32 * s + 16 +: 16]);
+    value[63:32] = value[31:0];
+    return value;
+  endfunction
+
   // Drive one cycle of inputs, applied on the next edge
   task automatic idle(input int cycles = 1);
     repeat (cycles) begin
@@ -211,6 +220,7 @@ module cle_part_tb;
   cle_random   rng;
   logic [127:0] rows [64];
   int          gap_percent = 0;
+  bit          flush_first = 1'b0;
 
   task automatic maybe_stall();
     if (gap_percent > 0 && rng.chance(gap_percent))
@@ -227,7 +237,7 @@ module cle_part_tb;
     end
     for (int f = 0; f < FLUSH_STEPS; f++) begin
       maybe_stall();
-      step(KIND_FLUSH, 1'b0, {2'd0, 6'(f / 4)}, 2'(f % 4), 2'd0, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0, 1'b0, 64'd0, 0);
+      step(KIND_FLUSH, 1'b0, {2'd0, 6'(f / 4)}, 2'(f % 4), 2'd0, flush_first, 8'd0, 8'd0, 1'b0, 1'b0, 1'b0, 64'd0, 0);
     end
     idle(40);
   endtask
@@ -311,6 +321,39 @@ module cle_part_tb;
     reset_pulse();
     idle(RETURN_EDGES + 8);
 
+    // The reset is released on the second edge after rst_n rises, so the steps sampled on
+    // the first and second edges and the write on the second are not taken, and a step on
+    // the third edge is
+    note("part: a step on each of the two edges that release the reset and a write on the second are not taken");
+    @(negedge clk_core);
+    seq_valid = 1'b0;
+    smp_valid = 1'b0;
+    rst_n = 1'b0;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    seq_valid = 1'b1;
+    seq_kind = KIND_SAMPLE;
+    seq_bank = 1'b0;
+    seq_row = 8'd6;
+    seq_stream = 2'd0;
+    seq_group = 2'd0;
+    seq_first = 1'b0;
+    seq_phase0 = 8'd0;
+    seq_phase1 = 8'd0;
+    @(negedge clk_core);
+    seq_stream = 2'd1;
+    smp_valid = 1'b1;
+    smp_addr = {1'b0, 8'd7};
+    smp_data = ~rows[7];
+    @(negedge clk_core);
+    seq_valid = 1'b0;
+    smp_valid = 1'b0;
+    step(KIND_SAMPLE, 1'b0, 8'd5, 2'd0, 2'd0, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0, 1'b1, products_phase0(rows[5], 0), 0);
+    idle(RETURN_EDGES + 4);
+    for (int s = 0; s < 4; s++)
+      step(KIND_SAMPLE, 1'b0, 8'd7, 2'(s), 2'd0, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0, 1'b1, products_phase0(rows[7], s), 0);
+    idle(RETURN_EDGES + 4);
+
     // One block as the first, then the same block added with stalls anywhere
     note("part: a first block, then the same block again with stalls after any stream");
     gap_percent = 0;
@@ -339,6 +382,69 @@ module cle_part_tb;
       end
     end
     note($sformatf("part: %0d tap pairs drained twice, %0d not zero, %0d not doubled", 256, nonzero, bad));
+
+    // Flush steps never reach a tap profile, whatever group and first flag they carry.
+    // The block run again as the first must give its first taps exactly, also when
+    // its flush steps say first.
+    note("part: the block again as the first, its flush steps with seq_first set");
+    flush_first = 1'b1;
+    run_block(1'b1);
+    flush_first = 1'b0;
+    drain_group0();
+    bad = 0;
+    for (int i = 0; i < 256; i++) begin
+      if (drained[i] !== first_taps[i]) begin
+        bad++;
+        if (bad <= 6)
+          fail($sformatf("lane %0d row %0d half %0d: taps %016h after a first block whose flush says first, expected %016h",
+                         i / 128, (i % 128) / 2, i % 2, drained[i], first_taps[i]));
+      end
+    end
+    note($sformatf("part: %0d tap pairs drained after a flush that says first, %0d changed", 256, bad));
+
+    // The end of that flush is still in the IDFTs and leaves ahead of the next block
+    note("part: the block added once more, pushing out the end of the flush that says first");
+    gap_percent = 25;
+    run_block(1'b0);
+    gap_percent = 0;
+    drain_group0();
+    bad = 0;
+    for (int i = 0; i < 256; i++) begin
+      want = {first_taps[i][63:32] << 1, first_taps[i][31:0] << 1};
+      if (drained[i] !== want) begin
+        bad++;
+        if (bad <= 6)
+          fail($sformatf("lane %0d row %0d half %0d: taps %016h after a flush that says first and a block, expected twice %016h",
+                         i / 128, (i % 128) / 2, i % 2, drained[i], first_taps[i]));
+      end
+    end
+    note($sformatf("part: %0d tap pairs drained after a flush that says first and a block, %0d not doubled", 256, bad));
+
+    // The state that a reset leaves in the IDFTs never reaches a tap profile. A block cut
+    // by a reset before any of its taps is written adds nothing, and the next block adds once.
+    // The reset comes after the block's steps have returned, while no step is in flight.
+    note("part: a block cut by a reset, then the block added a third time");
+    for (int k = 0; k < 48; k++)
+      for (int s = 0; s < 4; s++)
+        step(KIND_SAMPLE, 1'b0, 8'(k), 2'(s), 2'd0, 1'b0, 8'(k * 11 + 1), 8'(k * 5 + 9), 1'b0, 1'b0, 1'b0, 64'd0, 0);
+    idle(RETURN_EDGES + 4);
+    reset_pulse();
+    idle(4);
+    gap_percent = 25;
+    run_block(1'b0);
+    gap_percent = 0;
+    drain_group0();
+    bad = 0;
+    for (int i = 0; i < 256; i++) begin
+      want = {first_taps[i][63:32] * 3, first_taps[i][31:0] * 3};
+      if (drained[i] !== want) begin
+        bad++;
+        if (bad <= 6)
+          fail($sformatf("lane %0d row %0d half %0d: taps %016h after a block cut by a reset, expected three times %016h",
+                         i / 128, (i % 128) / 2, i % 2, drained[i], first_taps[i]));
+      end
+    end
+    note($sformatf("part: %0d tap pairs drained after a block cut by a reset, %0d not three times the first", 256, bad));
 
     idle(20);
     if (expected.size() != 0)
