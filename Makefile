@@ -46,7 +46,7 @@ TOP_SDC := $(call level_sdc,cle_top)
 
 # Shift-mode constraints for the hold repair of the routed levels
 PART_SHIFT_SDC := constraints/cle_part_shift_repair.sdc
-TOP_SHIFT_SDC := constraints/cle_top_shift.sdc
+TOP_SHIFT_SDC := constraints/cle_top_shift_repair.sdc
 
 # PLL views, with the same fallback
 PLL_LEF := $(firstword $(wildcard views/cle_pll.lef) $(FLOW_BUILD)/views/cle_pll.lef)

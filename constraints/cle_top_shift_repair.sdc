@@ -1,0 +1,49 @@
+# cle_top scan shift mode, for timing repair
+
+set_units -time ps -capacitance fF
+
+# Clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 21 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# The reference keeps running in shift and reaches only the PLL, whose LOCK is held low below.
+create_clock -name ref_clk -period 8138 [get_ports ref_clk]
+set_clock_uncertainty -setup 21 [get_clocks ref_clk]
+set_clock_uncertainty -hold 8 [get_clocks ref_clk]
+
+# Test control
+# Select scan_clk at the four clock muxes and hold the PLL disabled, as scan_mode is high in shift.
+set_case_analysis 1 [get_ports scan_mode]
+# Select the scan input of every scan flop, as scan_en is high in shift.
+set_case_analysis 1 [get_ports scan_en]
+# Hold LOCK low, because scan_mode keeps the PLL disabled and a disabled PLL clears LOCK.
+set_case_analysis 0 [get_pins u_pll/LOCK]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The sequence-store and covariance macros have only a typical view, so their delays carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+
+# Every input and output against scan_clk
+set_input_delay {*}$tester -max 3000 [all_inputs -no_clocks]
+# Repair input hold with a 40 ps allowance
+# Chip integration times these ports against the mean clock arrival over every
+# register of the block, the partitions' included, as the flat run does. The
+# top's own session sees the partitions only at their clock pins, and its
+# reference stood up to 25 ps later at SS, so the repair keeps the port paths
+# 40 ps longer than this session asks.
+set_input_delay {*}$tester -min -40 [all_inputs -no_clocks]
+set_output_delay {*}$tester -max 3000 [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]
