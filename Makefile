@@ -254,3 +254,4 @@ $(FLOW_BUILD)/cle_top_route.png: $(TOP_RESULTS)/6_final.gds
 include ci.mk
 -include verify.mk
 include signoff.mk
+include handoff.mk
