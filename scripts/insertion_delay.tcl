@@ -8,6 +8,7 @@ proc fail {message} {
 # Take the session's inputs from the environment
 set corner [expr {[info exists env(INSERTION_CORNER)] ? $env(INSERTION_CORNER) : "?"}]
 foreach name {INSERTION_CORNER INSERTION_CLOCK INSERTION_SOURCE INSERTION_CAP_PS INSERTION_SINK_CELLS INSERTION_REPORT
+    INSERTION_MUX_PIN INSERTION_PART_CLOCK
     FLAT_LEFS FLAT_LIBS FLAT_TOP FLAT_PART FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_SDC} {
   if {![info exists env($name)] || [string trim $env($name)] eq ""} { fail "$name is not set" }
 }
@@ -190,6 +191,25 @@ puts [format "insertion %s max %.2f ps at %s" $corner $late $late_pin]
 puts [format "insertion %s min %.2f ps at %s" $corner $early $early_pin]
 foreach level [concat top $copies] {
   if {$level_worst($level) ne ""} { puts [format "insertion %s max in %s %.2f ps at %s" $corner $level {*}$level_worst($level)] }
+}
+
+# Split the latest arrival at the bypass mux and at each partition's clock pin
+# A partition's pin is read at the loads of its clock net inside the copy, the
+# first cells that the top's wire reaches.
+set mux_pin [get_pins -quiet $env(INSERTION_MUX_PIN)]
+if {$mux_pin eq ""} { fail "no bypass mux output $env(INSERTION_MUX_PIN)" }
+set mux_late [latency $mux_pin max]
+if {$mux_late eq ""} { fail "no arrival of $clock_name at $env(INSERTION_MUX_PIN)" }
+puts [format "insertion %s split: bypass mux and root %.2f ps at %s" $corner $mux_late $env(INSERTION_MUX_PIN)]
+foreach copy $copies {
+  set entry ""
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $copy/$env(INSERTION_PART_CLOCK)] -filter "direction == input"] {
+    set time [latency $load max]
+    if {$time ne "" && ($entry eq "" || $time > $entry)} { set entry $time }
+  }
+  if {$entry eq "" || $level_worst($copy) eq ""} { fail "no arrival of $clock_name at the clock pin of $copy" }
+  puts [format "insertion %s split: %s trunk %.2f ps, partition tree %.2f ps, pin %.2f ps, latest sink %.2f ps" \
+    $corner $copy [expr {$entry - $mux_late}] [expr {[lindex $level_worst($copy) 0] - $entry}] $entry [lindex $level_worst($copy) 0]]
 }
 if {$late > $cap} { fail [format "%.2f ps at %s is over the cap of %s ps" $late $late_pin $cap] }
 puts "PASS insertion delay $corner: [tcl::mathop::+ {*}[lmap level [concat top $copies] { set sinks($level) }]] sinks within $cap ps"
