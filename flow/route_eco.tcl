@@ -29,6 +29,13 @@ remove_fillers
 # The flow's own stages time the functional mode alone. In shift every domain
 # runs on scan_clk, so paths between the core's deep tree and the port clocks'
 # short ones need hold buffers that only a shift-mode repair adds.
+#
+# The hold margin (ROUTE_HOLD_MARGIN, 10 ps) rests on a comparison with
+# sign-off on the same routed top: its extraction read the worst hold endpoint
+# at FF within 0.3 ps of this session's in both modes (+9.9 against +10.2 ps).
+# The one endpoint that once differed by 13 ps was a shift input path, where
+# the reference clock arrival moved, not the extraction, and the shift repair
+# constraints carry their own allowance for it.
 source $::env(ECO_REPAIR_SCRIPT)
 
 # Fill the rows again and join the new cells to the supply
