@@ -1,6 +1,6 @@
 # Sign-off of every level, then the project's own checks
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 # The project's own checks
 include signoff_sim.mk
