@@ -1,66 +1,54 @@
-Timing budgets
-==============
+Budget record
+=============
 
-Shakuhachi-cle is timed at two levels. ``cle_top`` holds the PLL
+Shakuhachi-cle is timed and fed at two levels. ``cle_top`` holds the PLL
 (``u_pll``), the shell, the engine and four instances of the hardened
 partition ``cle_part`` (``u_part0`` to ``u_part3``). Each partition is closed
-alone against the port budgets below and then enters the top as a macro with
-its own timing views. This record gives the clock insertion split, the port
-budgets of both levels and the derivation of the partition's budgets from the
-floorplan, so that you can see which figure binds which level.
+alone against its port budgets and enters the top as a macro with its own
+views. This record gives every budget that binds one level against the other,
+with the routed figure that checks it: the clock insertion, the port budgets
+of both levels, the partition's pins in flat timing, the static IR split and
+the top's size. The clocks, uncertainties and derates are those of the
+specification.
 
-Figures marked *estimate* rest on the first outline (W = 512 um, H = 320 um),
-on ideal straight routes, on the slow-corner RVT Liberty and on the
-platform's layer RC. None of them is measured on a layout. Flat timing across
-both levels replaces them once both levels are routed.
-
-Clocks and modes
-----------------
-
-Two modes are timed: ``func`` (scan_mode = 0, scan_en = 0) and ``shift``
-(scan_mode = 1, scan_en = 1). Every clock has a setup uncertainty of 21 ps,
-which includes the PLL's 8 ps of jitter, and a hold uncertainty of 8 ps in
-both modes. Cells and nets carry 5% derates, early and late. The fakeram
-macros have only a typical view, so their cell delays carry 10%.
+Each table's caption names the run that made its figures. The routed figures
+come from these runs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Defined at
-     - func
-     - shift
-   * - clk_core
-     - ``u_pll/CLKOUT``, through the bypass mux
-     - 707.65 ps
-     - not defined
-   * - s_axis_aclk, m_axis_aclk
-     - their ports, each through its test mux
-     - 1017.25 ps
-     - not defined
-   * - ring_clk
-     - its port, through its test mux
-     - 10 ns
-     - not defined
-   * - ref_clk
-     - its port, reaching only the PLL
-     - 8138 ps
-     - 8138 ps, with LOCK held low
-   * - scan_clk
-     - its port, through all four muxes
-     - not defined
-     - 10 ns
+   * - Level
+     - Run
+     - Layout
+   * - cle_part
+     - `Partition sign-off pass <../runs/partition-signoff-pass.rst>`_,
+       SIGNOFF PASS
+     - The routed partition of `Closing the top's flow items
+       <../runs/flow-items-closed.rst>`_
+   * - cle_top
+     - `First whole sign-off of the top <../runs/top-signoff-first.rst>`_,
+       with the project's own checks run on its parasitics
+     - The final layout of `Shift timing and IR at the top
+       <../runs/top-shift-and-ir.rst>`_, with the m_axis reset synchronizer
 
-Inside ``cle_part`` the clock port and the clock are both named clk_core, at
-707.65 ps in func and 10 ns in shift. All clocks are asynchronous to each
-other. In shift every domain runs on scan_clk, so a shift path never crosses
-clocks.
+The clock insertion, the static IR and the flat figures of the shift mode
+come from the run of `Release 1.0 <../runs/release-1.0.rst>`_ (commit
+faf4230), whose partition is the same layout as above and whose top carries
+the grid and shift repair of `Static IR and supply via stacks at the top
+<../runs/top-ir-and-stacks.rst>`_ and `Hold in shift at the top
+<../runs/shift-hold.rst>`_. The port tables still give the first whole run
+of the top. The release moved the top's worst slacks by up to 13 ps (setup
++15.5 to +11.4 ps at SS, hold -3.3 to +9.9 ps at FF).
+
+A figure that no run gives is marked *not measured*. A figure marked
+*estimate* comes from the derivation in `How the partition budgets were
+set`_ and was not measured on a layout.
 
 Clock insertion
 ---------------
 
 The insertion delay from ``u_pll/CLKOUT`` to any flop or SRAM is capped at
-640 ps at every corner. It is split as follows.
+640 ps at every corner. The cap is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -78,198 +66,343 @@ The insertion delay from ``u_pll/CLKOUT`` to any flop or SRAM is capped at
    * - Total
      - 640 ps
 
-The top's own flops and SRAMs are balanced to the routed partition's measured
-latency, so that a register at the top and a register in a partition see the
-same mean arrival. Port budgets count from that mean arrival at both levels,
-so the insertion delay itself cancels across a partition boundary. What does
-not cancel is the on-chip variation on the unshared branches. Below the root,
-each branch is about 535 ps long, and 5% early on one branch and 5% late on
-the other cost about 54 ps on a path between the levels (estimate). That
-figure enters the stage budget below.
+The top's own flops and SRAMs are balanced to the partitions' latency, so that
+a register at the top and a register in a partition see about the same
+arrival. The latest sink of the block is therefore a sink at the top.
 
-Top-level port budgets
-----------------------
+.. list-table:: Run: Release 1.0 (``make insertion-delay``), latest sink of each segment
+   :header-rows: 1
 
-These are the specification's limits. Every input is driven by
-BUFx4_ASAP7_75t_R and every output drives 10 fF. Each delay counts from the
-mean clock arrival at the registers of its clock.
+   * - Segment
+     - Budget
+     - SS
+     - TT
+     - FF
+   * - Bypass mux and clock root, CLKOUT to the mux output
+     - 45 ps
+     - 71.3 ps
+     - 49.8 ps
+     - 38.3 ps
+   * - Trunk, mux output to the partition clock pin (worst copy)
+     - 170 ps
+     - 180.8 ps
+     - 146.3 ps
+     - 128.2 ps
+   * - Partition tree, clock pin to its latest sink (worst copy)
+     - 365 ps
+     - 271.1 ps
+     - 216.5 ps
+     - 188.0 ps
+   * - Latest partition sink from CLKOUT
+     - 580 ps
+     - 523.2 ps
+     - 412.7 ps
+     - 354.5 ps
+   * - Latest sink of the block from CLKOUT (a sequence-store SRAM)
+     - 640 ps
+     - 549.6 ps
+     - 432.2 ps
+     - 369.2 ps
+   * - Left of 640 ps
+     -
+     - 90.4 ps
+     - 207.8 ps
+     - 270.8 ps
 
-.. list-table::
+The check found 105,117 sinks on clk_core, 23,255 in each partition and
+12,097 at the top, and every one is within 640 ps at each corner. A
+partition's pin is read at the first cells that the top's clock wire reaches
+inside the copy. The mux and root and the trunk each run over their budgets
+at SS, by 26.3 ps and 10.8 ps, and the partition's tree stays 93.9 ps inside
+its own, so the sum keeps 90.4 ps of the cap. The top's own sinks are
+balanced to the partitions' arrival, and the latest of them is a
+sequence-store SRAM.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers of its
+clock, at both levels. The SDCs set the port delays with ``at_mean_arrival``,
+which references them to the register clock pin nearest that mean once the
+tree is built. Every input is driven by BUFx4_ASAP7_75t_R and every output
+drives 10 fF.
+
+Sign-off reports the worst path of each check (setup, hold, output setup,
+output hold, recovery, removal) in each mode and corner. A port group that
+held no such worst path has no slack of its own in the run, and the tables
+mark it *not measured*. Its slack is at least the worst of that check, which
+the tables also give.
+
+Top
+~~~
+
+.. list-table:: Run: First whole sign-off of the top
    :header-rows: 1
 
    * - Interface
-     - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - Sample ingress
-     - s_axis_aresetn, s_axis_tdata, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tready
-     - s_axis_aclk
-     - 450 ps
-     - 450 ps
-   * - Results
-     - m_axis_aresetn, m_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast
-     - m_axis_aclk
-     - 400 ps
-     - 400 ps
-   * - Register ring
-     - ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
-     - ring_clk
-     - 5 ns
-     - 5 ns
-   * - Every port in shift
-     - all but scan_clk
-     - scan_clk
-     - 3 ns
-     - 3 ns
+     - Budget, func
+     - Final slack, func
+     - Final slack, shift (3 ns / 0 ps on scan_clk)
+   * - Sample ingress inputs (s_axis_aresetn, s_axis_tdata, s_axis_tvalid,
+       s_axis_tuser, s_axis_tlast)
+     - 450 / 0 ps on s_axis_aclk
+     - Setup +15.5 ps at SS (s_axis_tvalid), the block's worst setup. Hold
+       not measured
+     - Hold +8.0 ps at SS (s_axis_tvalid). Setup not measured
+   * - s_axis_tready
+     - 450 / 0 ps
+     - Output hold +299.9 ps at SS, +162.8 ps at FF. Output setup +289.6 ps
+       at FF
+     - Output setup +6,384.4 ps at SS
+   * - Results outputs (m_axis_tdata, m_axis_tvalid, m_axis_tuser,
+       m_axis_tlast)
+     - 400 / 0 ps on m_axis_aclk
+     - Output setup +58.6 ps at SS (m_axis_tdata[8])
+     - Output hold +90.8 ps at FF (m_axis_tdata[42])
+   * - Results inputs (m_axis_aresetn, m_axis_tready)
+     - 400 / 0 ps
+     - not measured
+     - not measured
+   * - Ring inputs (ring_rst_n, ring_in_valid, ring_in_data)
+     - 5 ns / 0 ps on ring_clk
+     - not measured
+     - Setup +6,096.3 ps at SS (ring_rst_n)
+   * - Ring outputs (ring_out_valid, ring_out_data)
+     - 5 ns / 0 ps
+     - not measured
+     - not measured
+   * - core_rst_n
+     - Asynchronous, bounded to 707.65 ps inside
+     - not measured
+     - Recovery +6,628.6 ps at SS, removal +25.4 ps at FF
+   * - scan_in
+     - Bounded to 707.65 ps, not captured
+     - not measured
+     - Hold -3.3 ps at FF (scan_in[16] to u_egress.memory[7][37]/SI), open
+   * - scan_out
+     - Bounded to 707.65 ps, not observed
+     - not measured
+     - Output hold +203.3 ps at SS (scan_out[16])
 
-The minimum delays are 0 ps. core_rst_n is asynchronous and has no budget. In
-func the scan ports do not shift and have only a bound (see `Exceptions`_).
+The worst of each check in the same run, which bounds every group marked not
+measured, is +15.5 ps of setup at SS and +12.0 ps of hold at FF in func, with
++58.6 ps of output setup at SS and +162.8 ps of output hold at FF. In shift
+it is +6,096.3 ps of setup at SS, -3.3 ps of hold at FF, +6,384.4 ps of output
+setup at SS and +90.8 ps of output hold at FF. The one miss is open.
 
-Partition port budgets
-----------------------
+The mean clock arrivals at the top's registers are given below, each midway
+between the early and the late arrival. The port budgets count from those of
+s_axis_aclk, m_axis_aclk, ring_clk and scan_clk. In the top's own run the
+partitions are macros, so each mean is over the top's registers only.
+
+.. list-table:: Run: First whole sign-off of the top
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - func
+     - 495.1 ps
+     - 386.7 ps
+     - 328.5 ps
+   * - s_axis_aclk
+     - func
+     - 542.0 ps
+     - 403.3 ps
+     - 326.1 ps
+   * - m_axis_aclk
+     - func
+     - 490.4 ps
+     - 366.6 ps
+     - 296.3 ps
+   * - ring_clk
+     - func
+     - 512.0 ps
+     - 362.8 ps
+     - 278.3 ps
+   * - scan_clk
+     - shift
+     - 522.1 ps
+     - 397.5 ps
+     - 329.9 ps
+
+Chip integration times these ports against the mean clock arrival over every
+register and SRAM of the block, the partitions' included, because the SoC's
+launch and capture clocks meet the block at its ports and the block's arrival
+is set by all of its sinks. The flat run uses that reference. The top's own
+session sees each partition only at its clock pin, and its reference stood
+up to 25 ps away at SS, so the routed repair of the shift mode keeps every
+input path 40 ps longer than the top's own session asks
+(``constraints/cle_top_shift_repair.sdc``). In the run of Release 1.0 the
+flat shift hold is +11.5 ps at SS, where it was -21.6 ps, and -3.45 ps at FF
+on one ring output (``u_ring.word_data[7][13]`` to ``ring_out_data[13]``),
+because the allowance covered the inputs only. The outputs now have the same
+allowance, as recorded in `Closure after Release 1.0
+<../runs/after-release-1.0.rst>`_.
+
+Partition
+~~~~~~~~~
 
 Every partition input and output is registered next to its pin, so each
 partition port ends one register-to-register stage whose other end is a
-register at the top. The stage is split at the partition pin. The top gets
-the time from the mean clock edge to the pin, which is the partition's input
-delay, and the time from the pin to its register, which is the partition's
-output delay. The partition gets the rest of the cycle.
+register at the top. The stage is split at the pin, as derived in `How the
+partition budgets were set`_.
 
-.. list-table::
+.. list-table:: Run: Partition sign-off pass
    :header-rows: 1
 
    * - Group
      - Ports
-     - Direction
+     - Dir
      - func max / min
      - shift max / min
+     - Final slack
    * - Reset
      - rst_n
      - in
      - 450 / 0 ps
      - 450 / 0 ps
+     - Recovery +28.2 ps at SS, removal +32.6 ps at FF
    * - Sample writes
      - smp_valid, smp_addr, smp_data
      - in
      - 450 / 0 ps
      - 450 / 0 ps
+     - Setup +18.0 ps at SS (smp_data[29]), the partition's worst setup.
+       Hold +12.0 ps at FF (smp_data[39]), its worst hold
    * - Broadcast
-     - seq_valid, seq_kind, seq_bank, seq_row, seq_stream, seq_group, seq_first, seq_phase0, seq_phase1, seq_lane, seq_half
+     - seq_valid, seq_kind, seq_bank, seq_row, seq_stream, seq_group,
+       seq_first, seq_phase0, seq_phase1, seq_lane, seq_half
      - in
      - 450 / 0 ps
      - 450 / 0 ps
+     - Setup +114.8 ps at FF (seq_bank). At SS not measured
    * - Configuration
      - cfg_shift
      - in
      - 450 / 0 ps
      - 450 / 0 ps
+     - not measured
    * - Returns
      - ret_valid, ret_tap, ret_data
      - out
      - 400 / 0 ps
      - 400 / 0 ps
+     - Output setup +66.4 ps at SS (ret_data[13]). Output hold +56.4 ps at
+       FF (ret_valid[1])
    * - Scan enable
      - scan_en
      - in
      - held at 0
      - 3500 / 0 ps, held at 1
+     - Not timed, as it is held in both modes
    * - Scan chains
      - scan_in
      - in
-     - bounded, see `Exceptions`_
+     - bounded to 707.65 ps
      - 3500 / 0 ps
+     - Setup +6,231.8 ps at SS in shift (scan_in[3])
    * - Scan chains
      - scan_out
      - out
-     - bounded, see `Exceptions`_
+     - bounded to 707.65 ps
      - 3500 / 0 ps
+     - Output setup +6,201.2 ps at SS in shift (scan_out[0])
 
 Every partition input is driven by BUFx4_ASAP7_75t_R and every output drives
-10 fF, which stands for about 40 um of M6 and the input of the top's first
-repeater (estimate). scan_en is held by case analysis in both modes.
+10 fF. The groups marked not measured have at least +18.0 ps of setup at SS
+and +12.0 ps of hold at FF. The partition's port registers lie within
+13.0 ps of its mean clock arrival, against the 30 ps that the derivation
+allows.
 
-Floorplan distances
-~~~~~~~~~~~~~~~~~~~
+Partition pins in flat timing
+-----------------------------
 
-The partitions form a 2 x 2 block in the west part of the die (x below
-0.6 W) with 12 um channels in a cross. Each partition's clock and bus pins sit
-at its corner that faces the centre of the cross. The top region is the south
-strip east of the block, under the notch. The distances below are Manhattan
-lengths from a register at the top to the centre of the cross, on the first
-outline.
+Flat timing times both levels in one session with both trees as built, so it
+judges each path through a partition pin as a whole. It reports the worst
+path through the partitions' boundary in each path group.
 
-.. list-table::
+.. list-table:: Run: First whole sign-off of the top (flat timing on both sign-off runs' parasitics)
+   :header-rows: 1
+
+   * - Pins
+     - Check
+     - SS
+     - FF
+   * - ``ret_`` (worst at SS u_part0/ret_data[12] to u_engine.ret_data_q[12])
+     - Setup, func
+     - +56.1 ps
+     - +300.8 ps
+   * - ``ret_`` (worst u_part3/ret_data[18] to u_engine.ret_data_q[210])
+     - Hold, func and shift
+     - +67.6 ps
+     - +51.3 ps
+   * - rst_n (from the top's partition reset synchronizers)
+     - Recovery, func
+     - +252.4 ps
+     - +464.7 ps
+   * - rst_n
+     - Removal, func
+     - +219.5 ps
+     - +84.4 ps
+   * - scan_in[15:0]
+     - Bound of 707.65 ps, func
+     - +307.0 ps
+     - +500.0 ps
+   * - scan_in[15:0]
+     - Setup, shift
+     - +6,497.1 ps
+     - +6,723.4 ps
+   * - ``smp_``, ``seq_``, ``cfg_``
+     - Setup and hold, func
+     - not measured
+     - not measured
+
+The return path was the worst clk_core path through any partition pin, so
+the inputs of the ``smp_``, ``seq_`` and ``cfg_`` groups have at least
++56.1 ps of setup at SS and +51.3 ps of hold at FF. The worst return path
+splits at the pin as follows.
+
+.. list-table:: Run: First whole sign-off of the top (flat timing, func, SS)
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Die, first outline
-     - 512 x 320 um
-   * - Partition block, west part
-     - 307.2 x 320 um
-   * - One partition, at most
-     - 147.6 x 154 um (estimate)
-   * - Centre of the cross
-     - (153.6, 160) um
-   * - Top region under the notch
-     - 204.8 x 176 um
-   * - Sequence-store output register to the partition input registers
-     - about 250 um (estimate)
-   * - Ingress dispatch register, at the notch edge, to the cross
-     - 250 to 300 um (estimate)
-   * - Cross to the averaging and drain registers, at the notch edge
-     - 250 to 300 um (estimate)
-   * - Register block and reset pipeline, at the south edge, to the cross
-     - about 330 um (estimate)
-   * - Scan ports, at the south edge, to the cross
-     - 350 to 400 um (estimate)
+     - Measured
+     - Derivation
+   * - Clock at the launch register ``u_part0/ret_data[12]``, late
+     - 525.5 ps
+     -
+   * - Launch register to the partition pin, through the port buffer
+     - 157.9 ps
+     - 150 ps (estimate)
+   * - Pin to the capture register's D, through eight buffers
+     - 407.7 ps
+     - 205 ps for a repeater and 330 um of M6 (estimate)
+   * - Clock at the capture register ``u_engine.ret_data_q[12]``, early
+     - 472.4 ps, with 25.1 ps of reconvergence pessimism removed
+     -
+   * - Setup time and uncertainty
+     - 37.1 ps and 21 ps
+     - 25 ps and 21 ps
+   * - Slack
+     - +56.1 ps
+     -
 
-Wire and cell delays
-~~~~~~~~~~~~~~~~~~~~
+The top's side from the pin to its register took twice the derivation's
+figure. The stage still meets setup by 56.1 ps in flat timing, and the
+partition meets its own output budget by 66.4 ps.
 
-The long nets run in the trunk and over the partitions on M6 and M7. The
-platform gives M6 11.9 ohm/um and 0.176 fF/um, and M7 12.5 ohm/um and
-0.147 fF/um, so 250 um of M6 is about 3.0 kohm and 44 fF. The stage figures
-below are for a DFFHQNx2 launch register, a BUFx4 driver, BUFx12f repeaters
-and a DFFHQNx2 capture register, with each wire segment as a distributed RC
-line in a hand-written parasitics file. OpenSTA timed that one stage with the
-kit's Liberty, at SS 0.63 V 100 C with the 5% late derate for the maximum and
-at FF 0.77 V 0 C with the 5% early derate for the minimum. All of them are
-estimates.
+How the partition budgets were set
+----------------------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage length and layer
-     - Repeaters
-     - Clock edge to capture D, SS
-     - Clock edge to capture D, FF
-   * - 250 um, M6
-     - 1
-     - 256 ps
-     - 127 ps
-   * - 330 um, M6
-     - 1
-     - 294 ps
-     - 152 ps
-   * - 400 um, M6
-     - 2
-     - 333 ps
-     - 173 ps
-   * - 330 um, M7
-     - 1
-     - 276 ps
-     - 143 ps
-
-Clock to output of the launch register is about 90 to 99 ps at SS, and the
-capture register's setup time about 20 to 40 ps, depending on the slew.
-
-Stage budget
-~~~~~~~~~~~~
-
-The worst functional stage between the levels is taken as 330 um on M6 with
-one repeater. It fits in one clk_core cycle with room to spare.
+The partition budgets were derived before layout, on the first outline
+(512 x 320 um), ideal straight routes, the slow-corner RVT Liberty and the
+platform's layer RC. The worst functional stage between the levels was taken
+as 330 um of M6 with one repeater, from a register at the top to a register
+behind a partition pin.
 
 .. list-table::
    :header-rows: 1
@@ -280,162 +413,179 @@ one repeater. It fits in one clk_core cycle with room to spare.
      - 707.65 ps
    * - Setup uncertainty
      - 21 ps
-   * - Clock variation on the unshared branches
+   * - Clock variation on the unshared branches, 5% early and late on about
+       535 ps
      - 54 ps (estimate)
    * - Offset of the two port registers from the mean arrival, 30 ps each
      - 60 ps
    * - Capture setup time
      - 25 ps (estimate)
-   * - Left for clock to output, wire, repeaters and the partition's port buffer
+   * - Left for clock to output, wire, repeaters and the port buffer
      - 548 ps
-   * - Stage at 330 um on M6, plus a port buffer and 10 um to the register
+   * - Stage at 330 um on M6, with a port buffer and 10 um to the register
      - 334 ps (estimate)
-   * - Margin
-     - 214 ps (estimate)
 
-Split at the partition pin
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The stage is split at the partition pin. The top gets the time from the mean
+clock edge to the pin on an input (450 ps, the partition's input delay) and
+from the pin to its register on an output (400 ps, the partition's output
+delay). The partition gets the rest of the cycle, less the setup
+uncertainty, which is 707.65 - 450 - 21 = 236.65 ps behind an input pin and
+707.65 - 400 - 21 = 286.65 ps ahead of an output pin. The derivation put the
+top's use at 351 ps of its 450 ps on an input and 287 ps of its 400 ps on an
+output, and the partition's at 132 ps of 236.65 ps and 217 ps of 286.65 ps
+(all estimates). The minimum delays are 0 ps, so each partition meets hold
+on its inputs alone, as if the top launched at the mean clock edge.
 
-The split gives the top most of the stage, since the partition's side is only
-a port buffer and a short wire. The tables check each side against its share.
+In shift the scan budget is 3500 ps, the top's 3 ns port budget plus the
+path from the south-edge scan ports to the partitions.
 
-.. list-table:: Inputs (rst_n and the ``smp_``, ``seq_`` and ``cfg_`` groups), 450 ps to the top
+Static IR
+---------
+
+The static drop at TT is shared out between the levels because their drops
+add: 1.8% at the top and 0.7% in the partition, 2.5% in all. The partition's
+run is fed only at the 448 points a rail where the top's via stacks land on
+its M5 straps, so its share includes the drop along M5. The top's run is fed
+at its bumps. ``make ir-sum`` adds the two levels' figures.
+
+.. list-table:: Run: `Release 1.0 <../runs/release-1.0.rst>`_, both levels' sign-off runs and ``make ir-sum``
    :header-rows: 1
 
-   * - Side
-     - Item
-     - Value
-   * - Top
-     - Launch branch variation, 5% of 535 ps
-     - 27 ps (estimate)
-   * - Top
-     - Launch register offset from the mean
-     - 30 ps
-   * - Top
-     - Clock to output, driver, repeater and 330 um of M6
-     - 294 ps (estimate)
-   * - Top
-     - Total against 450 ps
-     - 351 ps, 99 ps left (estimate)
-   * - Partition
-     - Cycle less the input delay and the setup uncertainty
-     - 236.65 ps
-   * - Partition
-     - Variation on its own tree, 5% early and late on 365 ps
-     - 37 ps (estimate)
-   * - Partition
-     - Capture register offset from the mean
-     - 30 ps
-   * - Partition
-     - Port buffer, 10 um of wire and setup time
-     - 65 ps (estimate)
-   * - Partition
-     - Total against 236.65 ps
-     - 132 ps, 105 ps left (estimate)
+   * - Rail
+     - Partition, 0.7%
+     - Top, 1.8%
+     - Both levels, 2.5%
+   * - VDD
+     - 0.46% (3.2 mV)
+     - 1.54% (10.8 mV at ``clkbuf_leaf_3__016510_``, 180.0, 165.5 um)
+     - 2.00%
+   * - VSS
+     - 0.51% (3.59 mV)
+     - 1.45% (10.1 mV at ``clkbuf_leaf_3__016510_``, 180.0, 165.2 um)
+     - 1.96%
+   * - VDDA
+     -
+     - 0.31% (2.18 mV at ``u_pll``), against 2%, held to 1.8% by sign-off
+     -
 
-.. list-table:: Outputs (the ``ret_`` group), 400 ps to the top
-   :header-rows: 1
+Both levels meet their shares on every rail. The top's worst points are a
+clock leaf buffer in the partitions' cross channel. Before the SRAM strap
+pairs and grids of `Static IR and supply via stacks at the top
+<../runs/top-ir-and-stacks.rst>`_ the top read 2.06% and 2.85% in the pin
+channel between the sequence store's SRAM pairs, under the notch.
 
-   * - Side
-     - Item
-     - Value
-   * - Partition
-     - Cycle less the output delay and the setup uncertainty
-     - 286.65 ps
-   * - Partition
-     - Variation on its own tree, 5% early and late on 365 ps
-     - 37 ps (estimate)
-   * - Partition
-     - Launch register offset from the mean
-     - 30 ps
-   * - Partition
-     - Clock to output, port buffer and wire to the pin
-     - 150 ps (estimate)
-   * - Partition
-     - Total against 286.65 ps
-     - 217 ps, 70 ps left (estimate)
-   * - Top
-     - Repeater and 330 um of M6 from the pin to the register
-     - 205 ps (estimate)
-   * - Top
-     - Capture setup time
-     - 25 ps (estimate)
-   * - Top
-     - Capture branch variation, 5% of 535 ps
-     - 27 ps (estimate)
-   * - Top
-     - Capture register offset from the mean
-     - 30 ps
-   * - Top
-     - Total against 400 ps
-     - 287 ps, 113 ps left (estimate)
-
-If a source register at the top ends up further than about 400 um from the
-cross, add a register stage on that group in a channel. cfg_shift only changes
-while no occasion runs, and rst_n is already pipelined, so an extra stage on
-either has no effect on the function.
-
-The minimum delays are 0 ps, so each partition meets hold on its inputs alone,
-as if the top launched at the mean clock edge. At FF the partition's own tree
-variation and the register offset ask for about 60 ps from the pin to the
-register, against about 15 ps of port buffer and wire, so expect a few delay
-cells on each input (estimate). The top's own stage over 250 um takes about
-127 ps at FF (estimate). Once the top's launch registers are placed, you can
-raise the minimum input delay to the measured value less the register offset,
-which removes most of those cells.
-
-The scan budget in shift is the top's 3 ns port budget plus the path from the
-south-edge scan ports to the cross. That path is about 400 um with two
-repeaters, about 245 ps of wire and repeaters after the launch register, plus
-the port input buffer and the variation (estimate), so 3500 ps leaves both
-levels over 100 ps.
-
-Routed partition
+Cells at the top
 ----------------
 
-These figures are measured on the routed partition by its whole sign-off
-run (SIGNOFF PASS, recorded in ``runs/signoff.csv``) and replace the
-estimates above where the two differ. The outline is the frozen one of the
-specification, 170.532 x 177.66 um.
+The top's synthesized netlist has 61,483 standard cells and 12 macros (the
+four partitions, the PLL and seven SRAMs), where about 32,000 cells were
+planned. The table counts them by unit.
 
-.. list-table::
+Registers, SRAMs and the clock-mux cells keep their unit path in their
+instance names (for example ``u_engine.u_covariance.g_mac[1].u_cmac.col_i[10]``
+or ``u_ingress.memory[7][7]``). Synthesis names every other cell by a bare
+number, so each such cell was counted in the unit of the registers, macros
+and output ports that its output reaches through combinational logic. Where
+that reached more than one unit, the cell went to the one unit that both
+drives it and is reached by it. The 53 cells left without such a unit are
+counted apart, with the four buffers that drive scan_out[19:16] before the
+chains are stitched. The count was made once with a short script that reads
+the netlist and is not kept in the repository, so no check repeats it.
+
+.. list-table:: Run: synthesized netlist of the final top, as read by the First whole sign-off of the top
    :header-rows: 1
 
-   * - Figure
-     - Budget
-     - Measured
-   * - Clock latency from the partition's clock pin, mean at the registers, SS
-     - 365 ps
-     - 241 ps
-   * - Clock skew at the registers
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+   * - Sequencer and dispatch
+     - ``u_engine.u_sequencer``, ``u_engine.u_dispatch``
+     - 1,045
+     - 291
+   * - Sequence store
+     - ``u_engine.u_seq_store``
+     - 1,287
+     - 350
+   * - Return registers
+     - ``u_engine.ret_data_q``, ``u_engine.ret_tap_q``
+     - 258
+     - 257
+   * - PRB-pair averaging
+     - ``u_engine.u_prb_average``
+     - 17,792
+     - 5,560
+   * - Vector queue
+     - ``u_engine.u_vector_queue``
+     - 3,409
+     - 1,040
+   * - Covariance MACs
+     - ``u_engine.u_covariance.g_mac[0]`` to ``g_mac[3]``
+     - 17,144
+     - 1,472
+   * - Covariance pipeline and SRAM ports
+     - the rest of ``u_engine.u_covariance``
+     - 4,603
+     - 1,436
+   * - Drain
+     - ``u_engine.u_drain``
+     - 718
+     - 131
+   * - Ingress FIFO
+     - ``u_ingress``
+     - 9,289
+     - 2,411
+   * - Egress FIFO
+     - ``u_egress``
+     - 3,530
+     - 1,253
+   * - Ring node
+     - ``u_ring``
+     - 1,348
+     - 456
+   * - Core registers
+     - ``u_regs``
+     - 946
+     - 273
+   * - Clocks and resets
+     - ``u_clock_reset``
+     - 57
+     - 28
+   * - Shared cones and scan-out buffers
      -
-     - 21.5 ps
-   * - Skew of the port registers
-     - 30 ps
-     - 13.0 ps
-   * - Clock-pin slew at TT
-     - 60 ps
-     - 37.8 ps
-   * - Worst setup slack, func, SS / TT / FF
-     - met
-     - +18.0 / +84.2 / +114.8 ps
-   * - Worst hold slack, func, SS / TT / FF
-     - met
-     - +28.2 / +19.3 / +12.0 ps
-   * - Worst setup and hold slack, shift, SS
-     - met
-     - +6,201 / +28.2 ps
-   * - Static IR at TT, fed at the top's 448 via-stack landings a rail
-     - 0.7%
-     - 0.51% (VSS)
-   * - Power at TT in the workload run
+     - 57
+     - 0
+   * - Total
      -
-     - 44.7 mW
+     - 61,483
+     - 14,958
 
-The port budgets of the tables above hold with these figures, since every
-port path passes sign-off with them. Flat timing across both levels (the
-project's own check) then judges the paths that cross a partition pin with
-both trees as built.
+In coarser groups, the sequence store side (sequencer, dispatch, store and
+return registers) has 2,590 cells, the PRB-pair averaging
+17,792, the covariance MACs 17,144, the two FIFOs 12,819, the ring and
+registers 2,294, and the clocks and resets 57.
+
+The planned 32,000 cells were never split by unit, so the count shows where
+the cells are rather than which unit overran its share. Three
+units hold 47,755 cells, 1.5 times the whole estimate:
+
+- The PRB-pair averaging adds eight products a cycle, one from each lane of
+  each partition, and carries the partial sums of every hypothesis group and
+  stream in registers. That is 32 rings of four 40-bit sums, 5,120 flops,
+  each with the logic that holds it while its ring does not rotate, and
+  eight adders of two 20-bit halves with their head selects.
+- The covariance has four complex MACs, each with eight registered half
+  products of 16 by 8 bits, two four-term sums and a 64-bit accumulate.
+  That is 4,286 cells a MAC, 778 of them adder cells (full and half
+  adders, majority and XOR cells).
+- The two asynchronous FIFOs keep their storage in flops, 16 entries of
+  130 bits at the ingress (2,080 flops) and 16 entries of 66 bits at the
+  egress (1,056 flops), each with its write enable and a 16-way read select.
+
+ASAP7's flops drive only QN, so nearly every one of the 14,958 flops brings
+an inverter (13,992 inverters in all). With the partition at 72,701
+synthesized cells (Partition sign-off pass), the planned size of the design
+is corrected to 4 x 72,701 + 61,483 = 352,287 cells.
 
 Exceptions
 ----------
@@ -475,7 +625,7 @@ removed by ``set_false_path -hold``.
    * - Top, func
      - through ``u_pll/EN``, ``MULT_INT``, ``MULT_FRAC``
      - 10 ns
-     - Static while the PLL is locked, because PLL_MULT writes are refused while EN is 1
+     - Static while the PLL is enabled, by the rule in the Integration notes (PLL configuration)
    * - Both levels, func
      - from scan_in, to scan_out
      - 707.65 ps
@@ -486,10 +636,12 @@ bit of a Gray pointer or a held word lands within one cycle of either side.
 The PLL's configuration bound is one ring_clk cycle, and firmware writes
 PLL_CTRL.EN at least one three-word frame after PLL_MULT.
 
-The PLL's timing views have no arcs, as the PLL is a black box whose clock is
-defined at its output. In func the bound on LOCK starts its paths at the pin,
-and the configuration pins end their paths at an output delay of 0 ps on
-ref_clk, so that the bounds above apply to them. In shift scan_mode holds the
+The PLL's timing views have no arc through the PLL, as it is a black box
+whose clock is defined at its output. LOCK has a clock-to-output arc from
+REFCLK, because the lock detector runs on the reference, and its bound names
+it with ``-through``. The configuration pins have no timing check, so they
+end their paths at an output delay of 0 ps on ref_clk, and the bounds above
+apply to them. In shift scan_mode holds the
 PLL disabled, a disabled PLL clears LOCK, and the SDC holds ``u_pll/LOCK`` at 0
 by case analysis.
 
@@ -504,9 +656,10 @@ Constraint files
    * - constraints/cle_top_func.sdc
      - Top, functional mode: sign-off, placement, clock tree and repair
    * - constraints/cle_top_shift.sdc
-     - Top, scan shift mode: sign-off and a hold repair pass
-   * - constraints/cle_top_views.sdc
-     - Top, writing its timing views
+     - Top, scan shift mode: sign-off
+   * - constraints/cle_top_shift_repair.sdc
+     - Top, scan shift mode with a 40 ps hold allowance at the ports: the
+       routed repair
    * - constraints/cle_part_func.sdc
      - Partition, functional mode: sign-off, placement, clock tree and repair
    * - constraints/cle_part_shift.sdc

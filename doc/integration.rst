@@ -1,81 +1,444 @@
 Integration notes
 =================
 
-This note is for the chip integration team. It tells you what the block
-needs around it and what you get from it. The port list, the registers and
-the record format are in the Interface specification.
+``cle_top`` enters the chip as one hard block. It is an L-shaped region of
+588.8 x 368 um in ASAP7 that holds the PLL, the shell, the engine and four
+copies of the hardened partition. It runs its core on the PLL's 1,413.12 MHz
+clock and talks to the SoC through a sample ingress port, a results port, a
+register ring node and the scan ports. The port list, the registers and the
+record format are in the Interface specification, and the budgets with their
+routed figures are in the Budget record. This note gives what you need to
+place, feed, clock, reset, constrain and test the block.
 
-Placement in the SoC
---------------------
+The positions and counts below are those of the layout of `Release 1.0
+<../runs/release-1.0.rst>`_, which ``make signoff`` built from a clean
+checkout and judged. Take them again from the views of ``make handoff``
+whenever the layout is rebuilt.
 
-The block is an L-shaped die region, a W x H rectangle less its northeast
-corner of 0.4 W x 0.45 H, which belongs to the front-end FFT. The sample
-ingress pins sit on the two edges of that corner, the results pins on the
-west edge, and the register ring, PLL reference, core reset and scan pins on
-the south edge. Nothing of the block is drawn in the corner on any layer.
+Outline and notch
+-----------------
 
-Supplies
---------
+The block is the 588.8 x 368 um rectangle less its northeast corner, which
+belongs to the front-end FFT. In the routed DEF the notch runs from
+(353.2, 202.4) um to (588.8, 368) um. The floorplan snaps the corner to its
+grid, so the notch is 235.6 x 165.6 um where the specification derives
+235.52 x 165.6 um.
+
+The notch is the FFT's area. The block places no cell, row, tap or end cap in
+it, has an obstruction there on every routing and cut layer, and draws no
+supply strap or bump in it. You can use the whole notch for the FFT, and the
+block's LEF abstract carries it as an obstruction.
+
+The four partitions fill the west part as a 2 x 2 block with 12 um channels
+between them. The top region lies east of them under the notch. The PLL sits
+at the southwest corner of the top region, at (363.2, 10.032) um, inside a
+keep-out from (353.2, 0) to (413.2, 60.032) um that holds no cell, and the
+block routes no signal over the PLL on M1 to M7.
+
+Pin map
+-------
+
+Signal pins are on M4 and M5 and supply pins are M9 bumps. The table gives
+each port group's edge and span in block coordinates, from the PINS section
+of the routed DEF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Supply
-     - Layer
-     - Notes
-   * - VDD, VSS
+   * - Group
+     - Ports
+     - Edge and layer
+     - Span
+   * - Sample ingress (134 pins)
+     - s_axis_aclk, s_axis_aresetn, s_axis_tdata, s_axis_tvalid,
+       s_axis_tuser, s_axis_tlast, s_axis_tready
+     - Notch's south edge (y = 202.4 um), facing the FFT, M5
+     - x = 566.796 to 586.764 um at a 0.144 um pitch. Each pin is 0.3 um
+       long and ends 0.096 um short of the notch
+   * - Results (70 pins)
+     - m_axis_aclk, m_axis_aresetn, m_axis_tdata, m_axis_tvalid,
+       m_axis_tuser, m_axis_tlast, m_axis_tready
+     - West edge (x = 0), M4
+     - y = 177.756 to 184.380 um, beside the trunk channel
+       (y = 177.66 to 189.66 um)
+   * - Partition scan chains (32 pins)
+     - scan_in[15:0], scan_out[15:0]
+     - South edge (y = 0), M5
+     - x = 170.748 to 182.460 um, under the vertical channel between the
+       two southern partitions
+   * - Control (45 pins)
+     - core_rst_n, ref_clk, ring_clk, ring_rst_n, ring_in_valid,
+       ring_in_data, ring_out_valid, ring_out_data, scan_clk, scan_en,
+       scan_mode, scan_out[19:16]
+     - South edge, M5
+     - x = 413.244 to 417.468 um, in the channel between the PLL keep-out
+       and the first covariance SRAM
+   * - Top scan inputs (4 pins)
+     - scan_in[19:16]
+     - South edge, M5
+     - x = 430.524 to 430.812 um, at the east end of the same channel
+   * - Supplies
+     - VDD, VSS, VDDA
      - M9 bumps
-     - Core supply. The static drop is shared as 1.8% at the top and 0.7%
-       in each partition
+     - See `Supplies and bumps`_
+
+Supplies and bumps
+------------------
+
+The block has three supplies. VDD and VSS feed the core and VDDA feeds only
+the PLL, at the core voltage and 3 mW. The static drop at TT is shared out
+as 1.8% at the top and 0.7% in each partition, and VDDA must stay within 2%.
+The Budget record gives the measured drops.
+
+VDD and VSS come from one square lattice of 16 um pads on the top's M9
+straps. Neighbouring bumps alternate between VDD and VSS like a checkerboard.
+One row runs along the notch's south edge and one along the die's south edge,
+and the rows between them are spaced evenly. The 184.4 um between those two
+rows is divided into nine equal steps, the fewest that keep the pitch within
+21 um. A bump is placed only
+where its pad lies wholly outside the notch and clear of the PLL's supply
+region. The floorplan stage's supply step logged the current lattice as
+follows::
+
+   Bump lattice: 20.489 um between neighbours, rows from y = 193.400, columns from x = 579.800
+   Bumps on VDD: 198
+   Bumps on VSS: 199
+   Bumps on VDDA: 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Where
+   * - VDD
+     - 198
+     - On the lattice
+   * - VSS
+     - 199
+     - 198 on the lattice and one of the PLL's own, centred at
+       (383.2, 52.032) um in the middle of the north edge of the PLL's
+       supply region
    * - VDDA
-     - two bumps beside the PLL
-     - Core voltage, 3 mW, feeds only the PLL. Static drop within 2%
+     - 2
+     - Beside the PLL, centred at (361.2, 30.032) um and
+       (405.2, 30.032) um at the west and east ends of its supply region.
+       VDDA reaches only the PLL
+
+The PLL's supply region is the PLL with its keep-out. It has M9 straps of its
+own, and its VSS straps are joined in metal to the top's VSS. The row along
+the notch, the row along the south edge and the east column keep 1 um
+between a pad and the edge beside it.
 
 Clocks
 ------
 
-Give the block ref_clk at 122.88 MHz from the SoC's reference. The PLL
-multiplies it by 11.5 to 1,413.12 MHz. The sample and results ports run on
-their own 983.04 MHz clocks and the ring on 100 MHz. All clocks are
-asynchronous to each other, and every crossing inside the block is
-synchronized. In scan mode every domain runs on scan_clk.
-
-Bringing the block up
----------------------
-
-1. Hold core_rst_n low for at least 40 ns with ref_clk and ring_clk running,
-   and release it. The PLL is now disabled and clk_core is stopped.
-2. Release ring_rst_n, s_axis_aresetn and m_axis_aresetn.
-3. Over the ring, write PLL_MULT if you need another multiplier, then
-   PLL_CTRL.EN = 1, and poll PLL_STATUS until CORE_UP is 1.
-4. Write OCCASION and HYP_0 to HYP_7, and load the sequence store (8 words a
-   row, the eighth writes the row).
-5. Start sending symbols. Results arrive on m_axis after each occasion's
-   last symbol.
-
-To change the sequences or the configuration in operation, set CTRL.HOLD,
-wait until STATUS.BUSY is 0, load, then clear HOLD. A write while an
-occasion runs is refused with BUSY and has no effect.
-
-Deliverables
-------------
+Drive ref_clk at 122.88 MHz from the SoC's reference. The PLL multiplies it
+by 11.5 (PLL_MULT at reset) to make clk_core. The sample and results ports
+run on their own 983.04 MHz clocks and the ring on 100 MHz. Your constraints
+must define the clocks below in each mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-   * - GDS of cle_top with the four partitions
-     - ``make handoff``
-   * - LEF of cle_top
-     - ``make handoff``
-   * - Liberty of cle_top at SS, TT and FF
-     - ``make handoff``
-   * - Netlist and SPEF of each level
-     - ``make handoff``
-   * - SDC by mode (func, shift)
-     - ``constraints/``
-   * - PLL views (LEF, Liberty, port stub)
-     - ``views/``
-   * - Budget record
-     - Budget record in ``doc/``
+   * - Clock
+     - Source
+     - func
+     - shift
+   * - clk_core
+     - Pin u_pll/CLKOUT, ahead of the bypass mux
+     - 707.65 ps
+     - not defined
+   * - s_axis_aclk
+     - Port s_axis_aclk
+     - 1017.25 ps
+     - not defined
+   * - m_axis_aclk
+     - Port m_axis_aclk
+     - 1017.25 ps
+     - not defined
+   * - ring_clk
+     - Port ring_clk
+     - 10 ns
+     - not defined
+   * - ref_clk
+     - Port ref_clk, reaching only the PLL
+     - 8138 ps
+     - 8138 ps
+   * - scan_clk
+     - Port scan_clk
+     - not defined
+     - 10 ns
+
+Every clock has a setup uncertainty of 21 ps, which includes the PLL's 8 ps
+of jitter, and a hold uncertainty of 8 ps, in both modes. All clocks are
+asynchronous to each other. Every crossing inside the block passes a
+synchronizer and is bounded by the block's own constraints, and no path
+between two of these clocks may be timed as synchronous at the SoC.
+
+In func, scan_mode and scan_en are held at 0 and scan_clk is tied off. In
+shift, scan_mode and scan_en are held at 1, the four clock muxes select
+scan_clk for every domain, and u_pll/LOCK is held at 0, because scan_mode
+keeps the PLL disabled.
+
+Resets and bring-up
+-------------------
+
+The block has four reset inputs, all active low. core_rst_n asserts the core
+reset asynchronously, and the core reset is released on clk_core once
+core_rst_n is high and the PLL is locked. The three other resets are sampled
+on their own clocks. The minimum lengths are those of the Interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - core_rst_n
+     - 40 ns
+   * - s_axis_aresetn
+     - 4 s_axis_aclk cycles
+   * - m_axis_aresetn
+     - 4 m_axis_aclk cycles
+   * - ring_rst_n
+     - 4 ring_clk cycles
+
+To bring the block up:
+
+1. Hold every reset low for at least its minimum length, with scan_mode and
+   scan_en at 0. The three sampled resets count cycles of their own clocks, so
+   s_axis_aclk, m_axis_aclk and ring_clk must run. Then release the resets.
+   The PLL is now disabled, clk_core is stopped, PLL_CTRL is 0 and PLL_MULT
+   is 0x800B (11.5).
+2. With ref_clk running, write PLL_MULT over the ring if you need another
+   multiplier. Write PLL_CTRL.EN = 1 at least one three-word frame later, and
+   poll PLL_STATUS until CORE_UP is 1.
+3. Write OCCASION and HYP_0 to HYP_7, and load the sequence store (8 words a
+   row, the eighth writes the row).
+4. Start sending symbols. Results arrive on m_axis after each occasion's last
+   symbol.
+
+To change the sequences or the configuration in operation, set CTRL.HOLD,
+wait until STATUS.BUSY is 0, load, then clear HOLD. A write while an
+occasion runs is refused with BUSY and has no effect. A loss of lock asserts
+the core reset with the same outcome as core_rst_n, except that PLL_CTRL and
+PLL_MULT keep their values.
+
+PLL configuration
+-----------------
+
+PLL_CTRL.EN and PLL_MULT are ring_clk registers of the ring node, and only
+core_rst_n resets them. A write to PLL_MULT while EN is 1 is refused with
+LOCKED and has no effect, so the multiplier can change only while the PLL is
+disabled. The PLL's enable pin is EN gated by scan_mode, so scan mode holds
+the PLL disabled, and the enable pin is also held low while core_rst_n
+resets the PLL registers. On that reset EN falls first and the multiplier
+returns to 11.5 one ring_clk cycle later. The configuration is therefore
+static whenever the PLL is enabled, and so whenever it is locked.
+
+The timing exceptions in the constraints rest on this rule. The paths into
+u_pll/EN, u_pll/MULT_INT and u_pll/MULT_FRAC are bounded to one ring_clk
+cycle (10 ns) and have no hold check, and LOCK, which the PLL launches from
+its reference, is bounded to one clk_core cycle and reaches the core reset
+and the ring's status only through synchronizers. Your constraints must
+treat these pins the same way. The Budget record lists every exception with
+its reason.
+
+Port budgets
+------------
+
+The SoC must meet the budgets below. Every input is driven by
+BUFx4_ASAP7_75t_R and every output drives 10 fF. A weaker driver or a larger
+load takes time from the budget. An input delay is the time that the SoC
+takes from the clock edge to the block's pin, and an output delay is the time
+that the SoC takes from the pin to its own capturing register, setup
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - Sample ingress
+     - s_axis_aresetn, s_axis_tdata, s_axis_tvalid, s_axis_tuser,
+       s_axis_tlast in, s_axis_tready out
+     - s_axis_aclk
+     - 450 / 0 ps
+     - 450 / 0 ps
+   * - Results
+     - m_axis_aresetn, m_axis_tready in, m_axis_tdata, m_axis_tvalid,
+       m_axis_tuser, m_axis_tlast out
+     - m_axis_aclk
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - Register ring
+     - ring_rst_n, ring_in_valid, ring_in_data in, ring_out_valid,
+       ring_out_data out
+     - ring_clk
+     - 5 ns / 0 ps
+     - 5 ns / 0 ps
+   * - Core reset
+     - core_rst_n
+     - asynchronous
+     - none
+     -
+   * - Scan chains in func
+     - scan_in, scan_out
+     - none
+     - not captured
+     - not observed
+   * - Every port in shift
+     - every input but scan_clk and ref_clk, every output
+     - scan_clk
+     - 3 ns / 0 ps
+     - 3 ns / 0 ps
+
+core_rst_n needs no budget, because the block takes it through reset
+synchronizers. Inside the block its path is bounded to one clk_core cycle.
+
+The budgets count from the clock edge at the block's registers, not at its
+clock pin. Each SDC sets its port delays with ``at_mean_arrival``, which
+takes the mean clock arrival over the block's registers of that clock, once
+the tree is built, and references the delays to the register clock pin
+nearest that mean. Your launching and capturing registers of each interface
+must therefore be clocked in step with the block's mean arrival, or their
+budget must be moved by the difference. The Budget record gives the mean
+arrival of each clock at each corner.
+
+In the top's own timing the partitions are macros, so the mean arrival of
+scan_clk is taken over the top's registers only. Flat timing across both
+levels takes the partitions' registers into the mean too, which moves the
+reference of the shift budgets. The Budget record gives what that costs.
+
+Scan
+----
+
+The block has 20 scan chains, with one scan_in and one scan_out pin each. A
+chain belongs to one clock domain, so no chain crosses from one clock tree to
+another. The lengths are those that the stitch step logged for each level.
+ASAP7's scan flops drive only QN, so a chain may invert. The last column is
+from the scan shift check of the top's first whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Logic
+     - Domain in func
+     - Flops a chain
+     - scan_out inverted
+   * - 4p to 4p + 3, for partition p = 0 to 3
+     - Partition p
+     - clk_core
+     - 5,813, 5,813, 5,813 and 5,810
+     - yes, yes, yes, no
+   * - 16
+     - Top, core logic
+     - clk_core
+     - 12,076
+     - no
+   * - 17
+     - Top, sample ingress
+     - s_axis_aclk
+     - 2,241
+     - yes
+   * - 18
+     - Top, results
+     - m_axis_aclk
+     - 163
+     - yes
+   * - 19
+     - Top, ring node
+     - ring_clk
+     - 458
+     - no
+
+The chains hold 23,249 flops in each partition and 14,938 at the top. The
+flops of the reset synchronizers have an asynchronous reset and no scan twin,
+so they stay off the chains (2 in each partition, 20 at the top).
+
+scan_mode is static. At 0 the block runs functionally. At 1 every domain
+runs on scan_clk, the PLL is held disabled, and the core reset follows
+core_rst_n alone. scan_en selects the scan input of every scan flop, and it
+also drives the test enable of the partitions' clock gates. Shift with
+scan_mode and scan_en at 1, and capture with scan_en at 0.
+
+Note the following limits of the timed modes:
+
+- No constraint set times capture (scan_mode 1, scan_en 0). The functional
+  paths are timed only in func, where a path between two clocks has no hold
+  check, so a capture cycle on a path that crosses two functional domains is
+  not checked for hold.
+- scan_en is a constant in both timed modes, so its change between shift and
+  capture is not timed.
+
+Views
+-----
+
+``make handoff`` builds the views from the routed layouts of both levels into
+``build/handoff``, and ``make handoff-check`` reads them back. The PLL's views
+are the ones this block was built with, copied unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - View
+     - Content
+   * - gds
+     - GDS
+     - cle_top merged with its four partitions, the layout that sign-off's
+       DRC and LVS judged
+   * - lef
+     - LEF
+     - Abstract of cle_top, with its whole outline, the notch included, and
+       the PLL keep-out as obstructions
+   * - lib
+     - Liberty
+     - cle_top at SS, TT and FF, one session a corner, from the functional
+       constraints without their driving cells
+   * - netlist
+     - Netlists
+     - Final netlists of cle_top and cle_part
+   * - spef
+     - SPEF
+     - cle_top and cle_part, one file a level and corner
+   * - sdc
+     - SDC
+     - One file a mode (func, shift), resolved on the routed top so that it
+       stands alone, and in ``sdc/source`` the constraint files as kept
+   * - pll
+     - PLL views
+     - LEF, Liberty and port stub of cle_pll, unchanged
+   * - MANIFEST
+     - List
+     - Size and SHA-256 of every file
+
+Note the following limits of the views:
+
+- The Liberty models the functional mode only. clk_core starts inside the
+  block at the PLL output, so core_rst_n, scan_in and scan_out carry no arc
+  on it, and scan_out has no timing at all. Time scan with the shift SDC on
+  the netlist and SPEF.
+- The kit holds one extraction model, so the SPEF of a level is the same
+  extraction at every corner, and the corners differ in the cells' Liberty
+  only.
+- The written SDC is resolved at SS and has no ``set_units`` line. Read a
+  cell Liberty before it.
+
+What rests on typical-only SRAM models
+--------------------------------------
+
+The fakeram macros of the sequence store, the covariance store and the
+partitions' chunk buffers and tap profiles have only a typical view. The
+kit gives no slow or fast model of them, so every figure that depends on
+their timing is an estimate, at every corner. This covers the setup and hold
+slack of each path that starts or ends at an SRAM, and any arc of the
+block's Liberty views whose path passes an SRAM. The constraints and
+sign-off derate the SRAMs' cell delays by 10%, early and late, in place of
+the missing corners. The SRAMs' power is the specification's figure for
+each macro (3.5 mW for 256x128, 5 mW for 256x256), not a measurement.

@@ -172,3 +172,12 @@ routing.
      -
      - 792 (M6.W.2, deck)
      - 216,678 um2 die
+   * - `Static IR and supply via stacks at the top <top-ir-and-stacks.rst>`_, SRAM strap pairs and grids, 6-cut stacks, shift repair allowance
+     - cle_top
+     - GDS after the routed ECO
+     - +10.5 ps
+     - 0
+     - +10.2 ps
+     - 0 (232 tracks on 223 edges over the reserve, none short)
+     - 0
+     - 11,394 um2 cells, 68.4%
