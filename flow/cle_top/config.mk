@@ -60,11 +60,7 @@ export TOP_M5_STRAP_PITCH ?= 10.8
 export TOP_SRAM_STRAP_GAP ?= 3.0
 export TOP_SRAM_STRAP_PITCH ?= 2.7
 export TOP_M8_STRAP_WIDTH ?= 1.6
-# Each partition draws about 45 mW through the M5 to M8 stacks that land on its
-# straps, and a stack may hold only 6 cuts (M6's height rules). At a 12.8 um
-# pitch sign-off read 2.11% at the partitions' pins, so the M8 straps stand
-# twice as dense, which doubles the landings.
-export TOP_M8_STRAP_PITCH ?= 6.4
+export TOP_M8_STRAP_PITCH ?= 12.8
 export TOP_M9_STRAP_WIDTH ?= 1.6
 export TOP_M9_STRAP_PITCH ?= 6.4
 # Bumps of 16 um on a square lattice, VDD and VSS alternating. At 25.5 um
