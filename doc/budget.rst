@@ -239,9 +239,9 @@ input path 40 ps longer than the top's own session asks
 (``constraints/cle_top_shift_repair.sdc``). In the run of Release 1.0 the
 flat shift hold is +11.5 ps at SS, where it was -21.6 ps, and -3.45 ps at FF
 on one ring output (``u_ring.word_data[7][13]`` to ``ring_out_data[13]``),
-because the allowance covered the inputs only. The outputs now have the same
-allowance, as recorded in `Closure after Release 1.0
-<../runs/after-release-1.0.rst>`_.
+because the allowance covered the inputs only. The outputs need the same
+allowance, which was tried but not kept (`Closure after Release 1.0
+<../runs/after-release-1.0.rst>`_), so this miss is open.
 
 Partition
 ~~~~~~~~~

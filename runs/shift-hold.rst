@@ -67,6 +67,6 @@ Results
 The after figures come from the run of `Release 1.0 <release-1.0.rst>`_ and
 its flat timing. Every input path now meets hold in both sessions, but the
 allowance covered only the inputs, and in the flat run one ring output path
-misses by 3.45 ps at FF. The repair constraints now give the outputs the same
-allowance; that change followed the release and was judged by the runs of
-`Closure after Release 1.0 <after-release-1.0.rst>`_.
+misses by 3.45 ps at FF. The outputs need the same allowance. It was tried
+in `Closure after Release 1.0 <after-release-1.0.rst>`_ but not kept, so the
+miss is open.

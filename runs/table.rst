@@ -181,3 +181,30 @@ routing.
      - 0 (232 tracks on 223 edges over the reserve, none short)
      - 0
      - 11,394 um2 cells, 68.4%
+   * - `Release 1.0 <release-1.0.rst>`_, cle_part
+     - cle_part
+     - whole sign-off, SIGNOFF PASS
+     - +18.0 ps
+     - 0
+     - +12.0 ps
+     -
+     - 0 (deck)
+     - 30,297 um2 die
+   * - `Release 1.0 <release-1.0.rst>`_, cle_top
+     - cle_top
+     - whole sign-off, SIGNOFF FAIL (IR, slew, record)
+     - +11.4 ps
+     - 0
+     - +9.9 ps
+     - 0 (232 tracks over the reserve, none short)
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,160 um2 cells
+   * - `Closure after Release 1.0 <after-release-1.0.rst>`_, M8 every 6.4 um, trial
+     - cle_top
+     - GDS after the routed ECO, --only sign-off
+     - +3.3 ps
+     - 0
+     - +12.0 ps
+     - 0 (1,071 tracks over the reserve, none short)
+     - 0 (router)
+     - 11,423 um2 cells
