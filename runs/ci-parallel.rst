@@ -46,9 +46,13 @@ sign-off shared the machine::
      - 14
      - 14
      - 33 min
+   * - ece0c83, two branches, default thread counts, machine to itself
+     - 14
+     - 14
+     - 32 min
 
 The flow branch sets the time (gds-part, views-part, gds-top, the floorplan
 check and the top's early sign-off, 33 minutes); the function branch took 27.
-The floorplan check's 745 s were not looked into. The trial ran with fewer
-threads than CI's defaults, so it does not show the time at the default
-counts.
+The floorplan check's 745 s (796 s in the second trial) were not looked
+into, and it is the step to move next. The second trial, on commit ece0c83 at the default thread counts, also
+passed 14 of 14, in 32 minutes 19 seconds.
