@@ -27,6 +27,7 @@ HANDOFF_FILES := $(HANDOFF_DIR)/gds/cle_top.gds $(HANDOFF_DIR)/lef/cle_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_$(corner).lib \
     $(HANDOFF_DIR)/spef/cle_top_$(corner).spef $(HANDOFF_DIR)/spef/cle_part_$(corner).spef) \
   $(HANDOFF_DIR)/netlist/cle_top.v $(HANDOFF_DIR)/netlist/cle_part.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/cle_top_$(mode).sdc $(HANDOFF_DIR)/sdc/source/cle_top_$(mode).sdc) \
   $(addprefix $(HANDOFF_DIR)/pll/,$(HANDOFF_PLL_VIEWS))
 
@@ -83,11 +84,29 @@ $(HANDOFF_WORK)/cle_top.views.sdc: $(TOP_SDC) | handoff-inputs
 $(HANDOFF_DIR)/lib/cle_top_%.lib $(HANDOFF_DIR)/spef/cle_top_%.spef: $(HANDOFF_WORK)/cle_top.views.sdc flow/views_top.tcl | handoff-inputs
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
 	VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" VIEW_LEF="" VIEW_SDC=$(HANDOFF_WORK)/cle_top.views.sdc \
-	VIEW_LIB=$(HANDOFF_DIR)/lib/cle_top_$*.lib VIEW_SPEF=$(HANDOFF_DIR)/spef/cle_top_$*.spef $(top_view_session) \
+	VIEW_EXTRACT=1 VIEW_LIBRARY=cle_top_$* VIEW_LIB=$(HANDOFF_DIR)/lib/cle_top_$*.lib \
+	VIEW_SPEF=$(HANDOFF_DIR)/spef/cle_top_$*.spef $(top_view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/views_top.tcl 2>&1 | tee $(HANDOFF_WORK)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-# Hold the fast session until the slow one ends, so that a parallel make runs at most two corners at once.
+# Shift timing views on the parasitics that the same corner's functional session wrote
+# The functional pattern above matches these names too. Make takes the rule with the shorter stem,
+# which is this one.
+$(HANDOFF_WORK)/cle_top_shift.views.sdc: constraints/cle_top_shift.sdc | handoff-inputs
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/lib/cle_top_shift_%.lib: $(HANDOFF_WORK)/cle_top_shift.views.sdc $(HANDOFF_DIR)/spef/cle_top_%.spef \
+    flow/views_top.tcl | handoff-inputs
+	VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" VIEW_LEF="" VIEW_SDC=$(HANDOFF_WORK)/cle_top_shift.views.sdc \
+	VIEW_EXTRACT=0 VIEW_LIBRARY=cle_top_shift_$* VIEW_LIB=$@ \
+	VIEW_SPEF=$(HANDOFF_DIR)/spef/cle_top_$*.spef $(top_view_session) \
+	$(PNR_CMD) -threads $(NUM_CORES) flow/views_top.tcl 2>&1 | tee $(HANDOFF_WORK)/views_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hold each fast session until the slow one of its mode ends, and the shift sessions until the
+# functional ones end, so that a parallel make runs at most two sessions at once.
 $(HANDOFF_DIR)/lib/cle_top_ff.lib: | $(HANDOFF_DIR)/lib/cle_top_ss.lib
+$(HANDOFF_DIR)/lib/cle_top_shift_ff.lib: | $(HANDOFF_DIR)/lib/cle_top_shift_ss.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_shift_$(corner).lib): \
+  | $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_$(corner).lib)
 
 # Partition parasitics, written by the partition's view sessions
 $(HANDOFF_DIR)/spef/cle_part_%.spef: | handoff-inputs

@@ -9,11 +9,13 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Write the top's parasitics at one corner
+# Write the top's parasitics at one corner, or read those of an earlier session
 if {$corner ne ""} {
   set spef $::env(VIEW_SPEF)
-  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-  write_spef $spef
+  if {$::env(VIEW_EXTRACT)} {
+    extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+    write_spef $spef
+  }
   read_spef $spef
 
   # Read the view constraints with the tree built
@@ -28,8 +30,12 @@ if {$corner ne ""} {
   # Write the timing model without the source latency, so that the chip counts its own tree only
   report_clock_latency -digits 1
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name cle_top_$corner $::env(VIEW_LIB)
-  puts "views: wrote $::env(VIEW_LIB) and $spef"
+  write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+  if {$::env(VIEW_EXTRACT)} {
+    puts "views: wrote $::env(VIEW_LIB) and $spef"
+  } else {
+    puts "views: wrote $::env(VIEW_LIB) on $spef"
+  }
 }
 
 # Write the abstract

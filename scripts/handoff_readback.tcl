@@ -27,6 +27,11 @@ proc sha256 {path} {
   lindex [exec sha256sum $path] 0
 }
 
+# Name a Liberty view, which carries its mode unless the mode is func
+proc liberty_name {mode corner} {
+  expr {$mode eq "func" ? "lib/cle_top_$corner.lib" : "lib/cle_top_${mode}_$corner.lib"}
+}
+
 # Accept a plain decimal number, not inf or nan
 proc is_number {text} {
   regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $text
@@ -255,10 +260,13 @@ if {[catch {
   }
   set expected [list gds/cle_top.gds lef/cle_top.lef netlist/cle_top.v netlist/cle_part.v]
   foreach corner $corners {
-    lappend expected lib/cle_top_$corner.lib spef/cle_top_$corner.spef spef/cle_part_$corner.spef
+    lappend expected spef/cle_top_$corner.spef spef/cle_part_$corner.spef
   }
   foreach mode $modes {
     lappend expected sdc/cle_top_$mode.sdc sdc/source/cle_top_$mode.sdc
+    foreach corner $corners {
+      lappend expected [liberty_name $mode $corner]
+    }
   }
   foreach view $::env(CHECK_PLL_VIEWS) {
     lappend expected pll/[file tail $view]
@@ -343,163 +351,213 @@ if {[catch {
     note "LEF: $name covered on [expr {[llength $layers] - [llength $open]}] of [llength $layers] layers"
   }
 
-  # Read the port budgets that the functional mode holds
-  # Ports timed on a clock that starts inside the block, such as clk_core at u_pll/CLKOUT, have no
-  # clock pin to refer to, so the model gives them no arcs and they are only counted.
+  # Read each mode's clocks, constant ports and port budgets
   puts "handoff check: port budgets"
-  set name sdc/cle_top_func.sdc
-  if {![file isfile $dir/$name]} { error "$name is missing" }
-  set periods {}
-  set sources {}
-  set budgets {}
-  set number 0
-  foreach line [split [read_text $dir/$name] \n] {
-    incr number
-    if {[regexp {^create_clock } $line]} {
-      if {![regexp {^create_clock -name (\S+) -period (\S+) .*\[get_(ports|pins) \{([^\}]*)\}\]$} $line -> clock period kind source]} {
-        mismatch "$name line $number is unparsed: $line"
-        continue
+  set constraints {}
+  foreach mode $modes {
+    set name sdc/cle_top_$mode.sdc
+    if {![file isfile $dir/$name]} { error "$name is missing" }
+    set periods {}
+    set sources {}
+    set clock_ports {}
+    set held {}
+    set budgets {}
+    set number 0
+    foreach line [split [read_text $dir/$name] \n] {
+      incr number
+      if {[regexp {^create_clock } $line]} {
+        if {![regexp {^create_clock -name (\S+) -period (\S+) .*\[get_(ports|pins) \{([^\}]*)\}\]$} $line -> clock period kind source]} {
+          mismatch "$name line $number is unparsed: $line"
+          continue
+        }
+        dict set periods $clock $period
+        dict set sources $clock $kind
+        if {$kind eq "ports"} { lappend clock_ports $source }
+      } elseif {[regexp {^set_case_analysis } $line]} {
+        if {![regexp {^set_case_analysis (\S+) \[get_(ports|pins) \{([^\}]*)\}\]$} $line -> value kind target]} {
+          mismatch "$name line $number is unparsed: $line"
+          continue
+        }
+        if {$kind eq "ports"} { lappend held $target }
+      } elseif {[regexp {^set_(input|output)_delay } $line]} {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]*)\}\]( -min| -max)? -add_delay( -reference_pin \[get_pins \{[^\}]*\}\])? \[get_(ports|pins) \{([^\}]*)\}\]$} \
+            $line -> side value clock limit reference kind target]} {
+          mismatch "$name line $number is unparsed: $line"
+          continue
+        }
+        if {$kind eq "ports" && $limit ne " -min"} { dict set budgets $target [list $side $clock] }
       }
-      dict set periods $clock $period
-      dict set sources $clock $kind
-    } elseif {[regexp {^set_(input|output)_delay } $line]} {
-      if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]*)\}\]( -min| -max)? -add_delay( -reference_pin \[get_pins \{[^\}]*\}\])? \[get_(ports|pins) \{([^\}]*)\}\]$} \
-          $line -> side value clock limit reference kind target]} {
-        mismatch "$name line $number is unparsed: $line"
-        continue
-      }
-      if {$kind eq "ports" && $limit ne " -min"} { dict set budgets $target [list $side $clock] }
     }
+    dict set constraints $mode [dict create periods $periods sources $sources clock_ports $clock_ports \
+      held $held budgets $budgets]
   }
-  set inside [dict filter $budgets script {port budget} {
-    expr {![dict exists $sources [lindex $budget 1]] || [dict get $sources [lindex $budget 1]] ne "ports"}
-  }]
-  set budgets [dict remove $budgets {*}[dict keys $inside]]
-  if {![dict size $budgets]} { error "$name gives no port a budget on a port clock" }
-  note "budgets: [dict size $budgets] ports on [join [lsort -unique [lmap budget [dict values $budgets] { lindex $budget 1 }]] {, }], [dict size $inside] on clocks that start inside the block"
 
-  # Read each corner's Liberty and hold its arcs to the port budgets
+  # Sort out the ports that a mode's model cannot time
+  # Ports timed on a clock that starts inside the block, such as clk_core at u_pll/CLKOUT, have no
+  # clock pin to refer to, so the model gives them no arcs and they are only counted. Ports under
+  # case analysis, and the clock ports of another mode, whose clock muxes this mode deselects, must
+  # carry no arc at all.
+  foreach mode $modes {
+    set sources [dict get $constraints $mode sources]
+    set budgets [dict get $constraints $mode budgets]
+    set own_clocks [dict get $constraints $mode clock_ports]
+    set unclocked {}
+    foreach other $modes {
+      foreach port [dict get $constraints $other clock_ports] {
+        if {$port ni $own_clocks && $port ni $unclocked} { lappend unclocked $port }
+      }
+    }
+    set untimed [lsort -unique [concat [dict get $constraints $mode held] $unclocked]]
+    set inside [dict filter $budgets script {port budget} {
+      expr {![dict exists $sources [lindex $budget 1]] || [dict get $sources [lindex $budget 1]] ne "ports"}
+    }]
+    set budgets [dict remove $budgets {*}[dict keys $inside] {*}$untimed]
+    if {![dict size $budgets]} { error "sdc/cle_top_$mode.sdc gives no port a budget on a port clock" }
+    dict set constraints $mode budgets $budgets
+    dict set constraints $mode untimed $untimed
+    note "budgets $mode: [dict size $budgets] ports on [join [lsort -unique [lmap budget [dict values $budgets] { lindex $budget 1 }]] {, }], [dict size $inside] on clocks that start inside the block, [llength $untimed] constant or unclocked ([join $untimed {, }])"
+  }
+
+  # Read each Liberty view and hold its arcs to its mode's port budgets
   set delays {}
-  foreach corner $corners {
-    puts "handoff check: Liberty $corner"
-    set path $dir/lib/cle_top_$corner.lib
-    if {[catch {read_lib $path} lib]} {
-      mismatch "lib/cle_top_$corner.lib: $lib"
-      continue
-    }
-    if {[catch {read_liberty $path} message]} { mismatch "lib/cle_top_$corner.lib is refused: $message" }
-    set pins [dict get $lib pins]
-
-    # Compare the pins with the netlist's ports and the abstract's supplies
-    foreach name [lsort [dict keys $netlist]] {
-      if {![dict exists $pins $name]} {
-        mismatch "$corner Liberty lacks the port $name"
-      } elseif {[dict get $pins $name direction] ne [dict get $netlist $name]} {
-        mismatch "$corner Liberty has $name as [dict get $pins $name direction], the netlist as [dict get $netlist $name]"
-      }
-    }
-    foreach name [dict keys $pins] {
-      if {![dict exists $netlist $name]} { mismatch "$corner Liberty has the pin $name, which the netlist lacks" }
-    }
-    if {[lsort [dict keys [dict get $lib pg_pins]]] ne [lsort [dict keys $supplies]]} {
-      mismatch "$corner Liberty supplies [lsort [dict keys [dict get $lib pg_pins]]], the LEF [lsort [dict keys $supplies]]"
-    }
-
-    # Find the arcs that each budgeted port needs
-    set inputs 0
-    set outputs 0
-    dict for {port budget} $budgets {
-      lassign $budget side clock
-      if {![dict exists $pins $port]} {
-        mismatch "$corner Liberty has no pin for the budgeted port $port"
+  foreach mode $modes {
+    set periods [dict get $constraints $mode periods]
+    set budgets [dict get $constraints $mode budgets]
+    foreach corner $corners {
+      set name [liberty_name $mode $corner]
+      set label "$mode $corner"
+      puts "handoff check: Liberty $label"
+      set path $dir/$name
+      if {[catch {read_lib $path} lib]} {
+        mismatch "$name: $lib"
         continue
       }
-      set types [lmap arc [dict get $pins $port arcs] {
-        if {[dict get $arc related] ne $clock} continue
-        dict get $arc type
-      }]
-      if {$side eq "input"} {
-        incr inputs
-        foreach type {setup_rising hold_rising} {
-          if {$type ni $types} { mismatch "$corner $port has no $type arc to $clock" }
-        }
-      } else {
-        incr outputs
-        if {"rising_edge" ni $types} { mismatch "$corner $port has no clock-to-output arc from $clock" }
-      }
-    }
+      if {[catch {read_liberty $path} message]} { mismatch "$name is refused: $message" }
+      set pins [dict get $lib pins]
 
-    # Hold each clock's least period to the functional mode
-    set clocks 0
-    foreach clock [lsort -unique [lmap budget [dict values $budgets] { lindex $budget 1 }]] {
-      set found 0
-      foreach arc [expr {[dict exists $pins $clock] ? [dict get $pins $clock arcs] : {}}] {
-        if {[dict get $arc type] ne "minimum_period"} continue
-        foreach value [concat {*}[lmap table [dict values [dict get $arc tables]] { dict get $table values }]] {
-          set found 1
-          if {$value > [dict get $periods $clock]} {
-            mismatch "$corner $clock needs a period of $value ps, the functional mode gives [dict get $periods $clock] ps"
+      # Compare the pins with the netlist's ports and the abstract's supplies
+      foreach port [lsort [dict keys $netlist]] {
+        if {![dict exists $pins $port]} {
+          mismatch "$label Liberty lacks the port $port"
+        } elseif {[dict get $pins $port direction] ne [dict get $netlist $port]} {
+          mismatch "$label Liberty has $port as [dict get $pins $port direction], the netlist as [dict get $netlist $port]"
+        }
+      }
+      foreach port [dict keys $pins] {
+        if {![dict exists $netlist $port]} { mismatch "$label Liberty has the pin $port, which the netlist lacks" }
+      }
+      if {[lsort [dict keys [dict get $lib pg_pins]]] ne [lsort [dict keys $supplies]]} {
+        mismatch "$label Liberty supplies [lsort [dict keys [dict get $lib pg_pins]]], the LEF [lsort [dict keys $supplies]]"
+      }
+
+      # Find the arcs that each budgeted port needs
+      set inputs 0
+      set outputs 0
+      dict for {port budget} $budgets {
+        lassign $budget side clock
+        if {![dict exists $pins $port]} {
+          mismatch "$label Liberty has no pin for the budgeted port $port"
+          continue
+        }
+        set types [lmap arc [dict get $pins $port arcs] {
+          if {[dict get $arc related] ne $clock} continue
+          dict get $arc type
+        }]
+        if {$side eq "input"} {
+          incr inputs
+          foreach type {setup_rising hold_rising} {
+            if {$type ni $types} { mismatch "$label $port has no $type arc to $clock" }
           }
+        } else {
+          incr outputs
+          if {"rising_edge" ni $types} { mismatch "$label $port has no clock-to-output arc from $clock" }
         }
       }
-      if {!$found} { mismatch "$corner $clock has no minimum period" } else { incr clocks }
-    }
-    note "Liberty $corner: $inputs budgeted inputs and $outputs outputs with their arcs, $clocks clocks within their period, [dict get $lib numbers] numbers finite"
 
-    # Keep the delay tables for the corner order
-    dict for {name pin} $pins {
-      foreach arc [dict get $pin arcs] {
-        if {[dict get $arc type] ni {rising_edge falling_edge combinational min_clock_tree_path max_clock_tree_path}} continue
-        dict for {kind table} [dict get $arc tables] {
-          if {$kind ni {cell_rise cell_fall}} continue
-          set key [list $name [dict get $arc related] [dict get $arc type] [dict get $arc cond] $kind]
-          while {[dict exists $delays $corner $key]} { lappend key again }
-          dict set delays $corner $key $table
-        }
+      # Check that the constant and unclocked ports carry no arc
+      set silent 0
+      foreach port [dict get $constraints $mode untimed] {
+        if {![dict exists $pins $port]} continue
+        set arcs [llength [dict get $pins $port arcs]]
+        if {$arcs} { mismatch "$label $port is constant or unclocked in $mode but has $arcs arcs" } else { incr silent }
       }
-    }
-  }
 
-  # Check that every delay is sorted SS > TT > FF
-  # The corners' tables have other breakpoints, so both are read at the slower table's breakpoints
-  # that lie within the faster one's range.
-  puts "handoff check: corner order"
-  set order [lmap corner {ss tt ff} { if {![dict exists $delays $corner]} continue; set corner }]
-  set compared 0
-  foreach slow [lrange $order 0 end-1] fast [lrange $order 1 end] {
-    set slow_keys [lsort [dict keys [dict get $delays $slow]]]
-    set fast_keys [lsort [dict keys [dict get $delays $fast]]]
-    if {$slow_keys ne $fast_keys} {
-      mismatch "$slow and $fast Liberty have different delay arcs"
-      continue
-    }
-    set unsorted 0
-    foreach key $slow_keys {
-      set slow_table [dict get $delays $slow $key]
-      set fast_table [dict get $delays $fast $key]
-      if {[catch {
-        set points 0
-        foreach x [within [index_of $slow_table index_1] [index_of $fast_table index_1]] {
-          foreach y [within [index_of $slow_table index_2] [index_of $fast_table index_2]] {
-            set a [table_at $slow_table $x $y]
-            set b [table_at $fast_table $x $y]
-            incr points
-            if {$a <= $b && [incr unsorted] <= 5} {
-              mismatch [format "%s is %.2f ps at %s and %.2f ps at %s, at %s %s" $key $a $slow $b $fast $x $y]
+      # Hold each clock's least period to the mode
+      set clocks 0
+      foreach clock [lsort -unique [lmap budget [dict values $budgets] { lindex $budget 1 }]] {
+        set found 0
+        foreach arc [expr {[dict exists $pins $clock] ? [dict get $pins $clock arcs] : {}}] {
+          if {[dict get $arc type] ne "minimum_period"} continue
+          foreach value [concat {*}[lmap table [dict values [dict get $arc tables]] { dict get $table values }]] {
+            set found 1
+            if {$value > [dict get $periods $clock]} {
+              mismatch "$label $clock needs a period of $value ps, the $mode mode gives [dict get $periods $clock] ps"
             }
           }
         }
-        if {!$points} { error "no common breakpoints" }
-      } message]} {
-        mismatch "$key cannot be compared at $slow and $fast: $message"
+        if {!$found} { mismatch "$label $clock has no minimum period" } else { incr clocks }
+      }
+      note "Liberty $label: $inputs budgeted inputs and $outputs outputs with their arcs, $silent ports without arcs, $clocks clocks within their period, [dict get $lib numbers] numbers finite"
+
+      # Keep the delay tables for the corner order
+      dict for {pin_name pin} $pins {
+        foreach arc [dict get $pin arcs] {
+          if {[dict get $arc type] ni {rising_edge falling_edge combinational min_clock_tree_path max_clock_tree_path}} continue
+          dict for {kind table} [dict get $arc tables] {
+            if {$kind ni {cell_rise cell_fall}} continue
+            set key [list $pin_name [dict get $arc related] [dict get $arc type] [dict get $arc cond] $kind]
+            while {[dict exists $delays $mode $corner $key]} { lappend key again }
+            dict set delays $mode $corner $key $table
+          }
+        }
+      }
+    }
+  }
+
+  # Check that every delay of a mode is sorted SS > TT > FF
+  # The corners' tables have other breakpoints, so both are read at the slower table's breakpoints
+  # that lie within the faster one's range.
+  foreach mode $modes {
+    puts "handoff check: corner order $mode"
+    set order [lmap corner {ss tt ff} { if {![dict exists $delays $mode $corner]} continue; set corner }]
+    set compared 0
+    set out_of_order 0
+    foreach slow [lrange $order 0 end-1] fast [lrange $order 1 end] {
+      set slow_keys [lsort [dict keys [dict get $delays $mode $slow]]]
+      set fast_keys [lsort [dict keys [dict get $delays $mode $fast]]]
+      if {$slow_keys ne $fast_keys} {
+        mismatch "$mode $slow and $fast Liberty have different delay arcs"
         continue
       }
-      incr compared
+      set unsorted 0
+      foreach key $slow_keys {
+        set slow_table [dict get $delays $mode $slow $key]
+        set fast_table [dict get $delays $mode $fast $key]
+        if {[catch {
+          set points 0
+          foreach x [within [index_of $slow_table index_1] [index_of $fast_table index_1]] {
+            foreach y [within [index_of $slow_table index_2] [index_of $fast_table index_2]] {
+              set a [table_at $slow_table $x $y]
+              set b [table_at $fast_table $x $y]
+              incr points
+              if {$a <= $b && [incr unsorted] <= 5} {
+                mismatch [format "%s %s is %.2f ps at %s and %.2f ps at %s, at %s %s" $mode $key $a $slow $b $fast $x $y]
+              }
+            }
+          }
+          if {!$points} { error "no common breakpoints" }
+        } message]} {
+          mismatch "$mode $key cannot be compared at $slow and $fast: $message"
+          continue
+        }
+        incr compared
+      }
+      if {$unsorted > 5} { mismatch "[expr {$unsorted - 5}] more $mode delays are not slower at $slow than at $fast" }
+      incr out_of_order $unsorted
     }
-    if {$unsorted > 5} { mismatch "[expr {$unsorted - 5}] more delays are not slower at $slow than at $fast" }
+    if {!$compared} { mismatch "no $mode delay arcs to compare across corners" }
+    note "corner order $mode: $compared delay tables compared at [join [string toupper $order] {, }], $out_of_order delays not slower at the slower corner"
   }
-  if {!$compared} { mismatch "no delay arcs to compare across corners" }
-  note "corner order: $compared delay tables compared, each slower at [join [string toupper $order] { than at }]"
 
   # Hold the parasitics to the netlist
   puts "handoff check: SPEF"
