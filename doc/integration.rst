@@ -399,8 +399,10 @@ are the ones this block was built with, copied unchanged.
        the PLL keep-out as obstructions
    * - lib
      - Liberty
-     - cle_top at SS, TT and FF, one session a corner, from the functional
-       constraints without their driving cells
+     - cle_top at SS, TT and FF in two modes, one session a corner and mode,
+       from the constraints without their driving cells. ``cle_top_ss.lib``
+       and its kind are the functional mode, and ``cle_top_shift_ss.lib`` and
+       its kind scan shift, timed on the same corner's SPEF
    * - netlist
      - Netlists
      - Final netlists of cle_top and cle_part
@@ -420,13 +422,33 @@ are the ones this block was built with, copied unchanged.
 
 Note the following limits of the views:
 
-- The Liberty models the functional mode only. clk_core starts inside the
-  block at the PLL output, so core_rst_n, scan_in and scan_out carry no arc
-  on it, and scan_out has no timing at all. Time scan with the shift SDC on
-  the netlist and SPEF.
-- The kit holds one extraction model, so the SPEF of a level is the same
-  extraction at every corner, and the corners differ in the cells' Liberty
-  only.
+- In the functional Liberty, clk_core starts inside the block at the PLL
+  output, so core_rst_n, scan_in and scan_out carry no arc on it. Time the
+  scan ports with the shift Liberty.
+- The shift Liberty gives every input but the clocks scan_clk and ref_clk
+  setup and hold arcs to scan_clk, and every output a clock-to-output arc
+  from it. Five inputs carry no arc. These are scan_mode and scan_en, which
+  are held at 1 in shift, and s_axis_aclk, m_axis_aclk and ring_clk, which
+  the clock muxes leave unselected in shift.
+- The shift views take each partition from its own Liberty, which was
+  written without scan_en held, so an arc through a partition's ports
+  carries the worse of its scan and functional paths.
+- Capture (scan_mode 1, scan_en 0) has no Liberty, because no constraint set
+  times it.
+- One extraction model gives the same SPEF at every corner, and the corners
+  differ in the cells' Liberty only. The model is the ASAP7 platform's
+  extraction rules file (``rcx_patterns.rules`` in OpenROAD-flow-scripts),
+  and it names no corner. Its header holds the title "Extraction Rules for
+  OpenRCX", ``DIAGMODEL ON``, the layer count (10) and one density model
+  (``DensityRate 1 0`` and ``DensityModel 0``), and the rest of the file is
+  tables of the metal layers, with no corner name. The platform's
+  configuration sets RCX_RULES to this one file whichever CORNER is chosen,
+  and CORNER selects the Liberty files, the temperature and the voltage,
+  never the rules. The three SPEF files of a level hold the same total
+  capacitance on every net, but they are not identical byte for byte. Some
+  internal nodes are numbered or ordered differently, and in the views of
+  the Release 1.0 layout the summed resistance of at most 35 nets a level
+  differs between corners, by less than 0.003%.
 - The written SDC is resolved at SS and has no ``set_units`` line. Read a
   cell Liberty before it.
 
