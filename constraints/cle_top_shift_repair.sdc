@@ -38,12 +38,14 @@ set tester [at_mean_arrival scan_clk]
 
 # Every input and output against scan_clk
 set_input_delay {*}$tester -max 3000 [all_inputs -no_clocks]
-# Repair input hold with a 40 ps allowance
+set_output_delay {*}$tester -max 3000 [all_outputs]
+
+# Repair port hold with a 40 ps allowance
 # Chip integration times these ports against the mean clock arrival over every
 # register of the block, the partitions' included, as the flat run does. The
 # top's own session sees the partitions only at their clock pins, and its
-# reference stood up to 25 ps later at SS, so the repair keeps the port paths
-# 40 ps longer than this session asks.
+# reference stood up to 25 ps from the flat one, later at SS (input hold
+# missed in flat) and earlier at FF (output hold missed in flat). So the repair
+# keeps the port paths of both directions 40 ps longer than this session asks.
 set_input_delay {*}$tester -min -40 [all_inputs -no_clocks]
-set_output_delay {*}$tester -max 3000 [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+set_output_delay {*}$tester -min -40 [all_outputs]
