@@ -55,7 +55,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/bumps_top.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn_top.tcl
 export TOP_M5_STRAP_PITCH ?= 10.8
 export TOP_SRAM_STRAP_GAP ?= 3.0
 export TOP_SRAM_STRAP_PITCH ?= 2.7
@@ -63,6 +63,15 @@ export TOP_M8_STRAP_WIDTH ?= 1.6
 export TOP_M8_STRAP_PITCH ?= 12.8
 export TOP_M9_STRAP_WIDTH ?= 1.6
 export TOP_M9_STRAP_PITCH ?= 6.4
+# Partition feed
+# Over each partition an M8 strap stands between each regular pair, except
+# within 74 um of its trunk edge: in the routed top of Release 1.0 the top's
+# M6 wires over the partitions lay within 74 um of that edge (P0) and 58 um
+# (P2). Each crossing takes two stacks 1.024 um apart, whose M6 pads leave
+# 0.446 um between them inside the 1.6 um strap.
+export TOP_PART_M8_CLEAR ?= 74
+export TOP_PART_STACK_SPLIT ?= 0.512
+export TOP_PART_STACK_CUT_PITCH ?= 0.1
 # Bumps of 16 um on a square lattice, VDD and VSS alternating. At 25.5 um
 # between neighbours (36 um on each rail) sign-off read 2.62% of drop at the
 # notch's south edge, where cells were fed from one side, and 2.0% inside the
