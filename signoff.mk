@@ -1,6 +1,8 @@
 # Sign-off of every level, then the project's own checks
 
 SIGNOFF_JOBS ?= 6
+# A release takes SIGNOFF_FLAGS=--release, which holds every level to the release bars.
+SIGNOFF_FLAGS ?=
 
 # The project's own checks
 include signoff_sim.mk
@@ -27,7 +29,7 @@ power-sources: $(TOP_RESULTS)/6_final.gds scripts/power_sources.tcl
 # Whole runs, each into sign-off's own folder for its level, where the top's
 # check of its levels finds the partition's verdict
 # Only SIGNOFF PASS counts, so a run that ends OPEN fails here too.
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/checks/signoff-$(1).log; \
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/checks/signoff-$(1).log; \
   tail -n 1 $(BUILD)/checks/signoff-$(1).log | grep -q '^SIGNOFF PASS'
 
 signoff-part:
