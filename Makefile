@@ -154,7 +154,7 @@ $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.def flow/cle_part/route.mk fl
 $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) $(PART_SHIFT_SDC)
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) flow/held_ports.tcl $(PART_SHIFT_SDC)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
@@ -179,9 +179,11 @@ TOP_ECO = CORNERS="slow fast" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   ECO_DB_IN=$(TOP_RESULTS)/5_route.odb ECO_DB_OUT=$(TOP_RESULTS)/5_4_eco.odb ECO_REPAIR_SCRIPT=$(PNR_ROUTE_REPAIR) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   LEVEL_SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC)) \
-  ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=10 ROUTE_SLEW_AIM=160 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+  ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=10 ROUTE_SLEW_AIM=160 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  FLOW_DIR=$(abspath flow)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) $(TOP_SHIFT_SDC)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) flow/held_ports.tcl \
+    $(TOP_SHIFT_SDC)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
 	$(TOP_ECO) $(PNR_CMD) -threads $(NUM_CORES) flow/route_eco.tcl 2>&1 | tee $(TOP_DIR)/logs/asap7/cle_top/base/5_4_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -152,5 +152,48 @@ if {$routed_nets == 0} {
     puts $report "  $name"
   }
 }
+
+# Count the pins over their slew, capacitance and fanout limits at each corner
+# The held ports are freed for the count, as sign-off checks the nets that they drive.
+source $::env(FLOW_DIR)/held_ports.tcl
+set held [::free_held_ports]
+puts $report "held_ports [expr {[llength $held] / 2}]"
+foreach {name value} $held {
+  puts $report "  $name $value"
+}
+set limit_keys {"max slew" slew "max capacitance" capacitance "max fanout" fanout}
+foreach corner $::env(CORNERS) {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+  set limits_text [sta::redirect_string_end]
+
+  # Sort the violators by limit, and pass the tool's messages on to the log
+  set over [dict create slew {} capacitance {} fanout {}]
+  set unparsed {}
+  set kind ""
+  foreach line [split $limits_text "\n"] {
+    if {[dict exists $limit_keys [string trim $line]]} {
+      set kind [dict get $limit_keys [string trim $line]]
+    } elseif {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> pin limit value] && $kind ne ""} {
+      dict lappend over $kind "$pin $value $limit"
+    } elseif {[regexp {^\[(INFO|WARNING|ERROR|CRITICAL) } $line]} {
+      puts $line
+    } elseif {![regexp {^(\s*|Pin\s.*|-+)$} $line]} {
+      lappend unparsed $line
+    }
+  }
+  foreach kind {slew capacitance fanout} {
+    puts $report "${kind}_violations_$corner [llength [dict get $over $kind]]"
+    foreach entry [dict get $over $kind] {
+      puts $report "  $entry"
+    }
+  }
+  puts $report "unparsed_limit_lines_$corner [llength $unparsed]"
+  foreach line $unparsed {
+    puts $report "  $line"
+  }
+}
+::hold_ports $held
+
 close $report
 puts "Wrote the flow checks of $stage"
