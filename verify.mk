@@ -26,7 +26,7 @@ EQ_REMOVED_PORTS := scan_out
 EQ_PART_CLOCKS := clk_core
 EQ_TOP_CLOCKS := ref_clk s_axis_aclk m_axis_aclk ring_clk scan_clk
 
-.PHONY: equiv-part equiv-top flow-check early-part early-top
+.PHONY: equiv-part equiv-top flow-check flow-check-selftest early-part early-top
 
 # Equivalence of the last netlists with the RTL
 equiv-part: $(EQ_PART_NETLIST)
@@ -60,15 +60,27 @@ early-top:
 
 # Flow checks of the last stage each level reached
 # The table of the layout tool's warnings tells which check each one counts for.
+# The limits hold at both of the flow's corners, the SS and the FF libraries,
+# and the top's routed ECO writes a log of its own after the route stage.
 FLOW_MESSAGES := tools/flow_messages.tsv
 FLOW_PENDING ?= signoff/pending
+FLOW_CORNERS := slow=SS fast=FF
 FLOW_CHECK_PART_REPORTS ?= $(PART_DIR)/reports/asap7/cle_part/base
 FLOW_CHECK_TOP_REPORTS ?= $(TOP_DIR)/reports/asap7/cle_top/base
+FLOW_CHECK_PART_LOGS ?= $(PART_DIR)/logs/asap7/cle_part/base
+FLOW_CHECK_TOP_LOGS ?= $(TOP_DIR)/logs/asap7/cle_top/base
 flow_check = $(PYTHON) scripts/check_flow.py --level $(1) --logs $(2) --reports $(3) \
-  --messages $(FLOW_MESSAGES) --pending $(FLOW_PENDING)
+  --messages $(FLOW_MESSAGES) --pending $(FLOW_PENDING) --corners $(FLOW_CORNERS) $(4)
 
-flow-check:
+# Run the check on copies of the top's run, each with one miss put in
+FLOW_SELFTEST := $(VERIFY_BUILD)/flow_check_selftest
+flow-check-selftest:
+	$(PYTHON) tests/flow/check_flow_selftest.py --level cle_top --logs $(FLOW_CHECK_TOP_LOGS) \
+	  --reports $(FLOW_CHECK_TOP_REPORTS) --messages $(FLOW_MESSAGES) --pending $(FLOW_PENDING) \
+	  --corners $(FLOW_CORNERS) --session-log 5_4_eco:5_3_fillcell --work $(FLOW_SELFTEST)
+
+flow-check: flow-check-selftest
 	status=0; \
-	$(call flow_check,cle_part,$(PART_DIR)/logs/asap7/cle_part/base,$(FLOW_CHECK_PART_REPORTS)) || status=1; \
-	$(call flow_check,cle_top,$(TOP_DIR)/logs/asap7/cle_top/base,$(FLOW_CHECK_TOP_REPORTS)) || status=1; \
+	$(call flow_check,cle_part,$(FLOW_CHECK_PART_LOGS),$(FLOW_CHECK_PART_REPORTS)) || status=1; \
+	$(call flow_check,cle_top,$(FLOW_CHECK_TOP_LOGS),$(FLOW_CHECK_TOP_REPORTS),--session-log 5_4_eco:5_3_fillcell) || status=1; \
 	exit $$status

@@ -20,6 +20,13 @@ Each check fails unless the pending list holds its key, LEVEL_flow_CHECK:
   LEVEL_flow_drc            a violation left by the router, once routed
   LEVEL_flow_setup          negative setup slack
   LEVEL_flow_hold           negative hold slack
+  LEVEL_flow_slew           a pin over its slew limit, once routed
+  LEVEL_flow_capacitance    a pin over its capacitance limit, once routed
+  LEVEL_flow_fanout         a pin over its fanout limit, once routed
+
+The limits are judged at each corner that --corners names, from the counts
+that the stage's hook wrote with the held test ports freed, and from the
+warnings of the routed stages that the table sorts under these checks.
 
 A missing report, metric or log, an unparsed line and an unclassified warning
 fail and can't be listed. A pending row with one of these keys that covers no
@@ -41,7 +48,12 @@ CHECKED_STAGES = {
     "6_report": "finish",
 }
 ROUTED_STAGES = ["finish"]
-CHECKS = ["unconstrained", "sdc", "macro", "supply", "unrouted", "drc", "setup", "hold"]
+LIMITS = ["slew", "capacitance", "fanout"]
+CHECKS = ["unconstrained", "sdc", "macro", "supply", "unrouted", "drc", "setup", "hold"] + LIMITS
+MESSAGE_CHECKS = ["sdc", "supply", "macro", "other"] + LIMITS
+
+# Logs from which a limit warning counts: those of the routed repair and after
+ROUTED_LOGS_FROM = "5_2_route"
 SDC_PLACE = re.compile(r"^\S+ line [0-9]+, ")
 MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL) ([A-Z]+-[0-9]+)\]\s*(.*)")
 
@@ -94,7 +106,7 @@ def read_messages(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) < 2 or fields[1] not in ("sdc", "supply", "macro", "other"):
+            if len(fields) < 2 or fields[1] not in MESSAGE_CHECKS:
                 sys.exit(f"check_flow: unreadable row in {path}: {line.strip()}")
             messages[fields[0]] = fields[1]
     return messages
@@ -114,14 +126,23 @@ def superseded_cut(text, later_lines):
     return any(whole in line for line in later_lines)
 
 
-def reached_stages(logs):
+# A session of the level's own has a log and no metrics, and goes by its log's time
+def stage_order(session_logs):
+    order = []
+    for log_name in STAGES:
+        order.append((log_name, ".json"))
+        order.extend((name, ".log") for name, after in session_logs if after == log_name)
+    return order
+
+
+def reached_stages(logs, session_logs):
     reached = []
     last_time = 0.0
-    for log_name in STAGES:
-        metrics = os.path.join(logs, log_name + ".json")
-        if not os.path.exists(metrics) or os.path.getmtime(metrics) < last_time:
+    for log_name, kind in stage_order(session_logs):
+        marker = os.path.join(logs, log_name + kind)
+        if not os.path.exists(marker) or os.path.getmtime(marker) < last_time:
             break
-        last_time = os.path.getmtime(metrics)
+        last_time = os.path.getmtime(marker)
         reached.append(log_name)
     return reached
 
@@ -172,11 +193,12 @@ def check_level(args, pending, messages):
     print(f"Checking {args.level}: logs {logs}, reports {reports}", flush=True)
 
     # Find the last stage reached
-    reached = reached_stages(logs)
+    reached = reached_stages(logs, args.session_logs)
     if not reached:
         judge.fail("stages", f"no stage metrics in {logs}")
         return judge
     checked = [name for name in reached if name in CHECKED_STAGES]
+    sessions = [name for name, _ in args.session_logs]
     if not checked:
         judge.fail("stages", f"the flow stopped at {reached[-1]}, before the first checked stage")
         return judge
@@ -188,6 +210,8 @@ def check_level(args, pending, messages):
     # Read the metrics of the last stage that timed the design
     timed_log = None
     for log_name in reversed(reached):
+        if log_name in sessions:
+            continue
         with open(os.path.join(logs, log_name + ".json")) as source:
             metrics = json.load(source)
         timed = [key for key in metrics if key.endswith("__timing__setup__ws")]
@@ -206,12 +230,15 @@ def check_level(args, pending, messages):
         if counts.get("stage") != stage:
             judge.fail("report", f"{flow_checks} names stage {counts.get('stage')}")
         previous = reached[reached.index(stage_log) - 1]
-        if os.path.getmtime(flow_checks) < os.path.getmtime(os.path.join(logs, previous + ".json")):
+        previous_marker = previous + (".log" if previous in sessions else ".json")
+        if os.path.getmtime(flow_checks) < os.path.getmtime(os.path.join(logs, previous_marker)):
             judge.fail("report", f"{flow_checks} is older than the stage before {stage_log}")
 
     # Classify the warnings of every stage reached
-    found = {"sdc": [], "supply": [], "macro": []}
+    found = {check: [] for check in MESSAGE_CHECKS if check != "other"}
     unclassified = set()
+    stage_names = [name for name, _ in stage_order(args.session_logs)]
+    routed_from = stage_names.index(ROUTED_LOGS_FROM)
     for log_name in reached:
         path = os.path.join(logs, log_name + ".log")
         if not os.path.exists(path):
@@ -233,6 +260,9 @@ def check_level(args, pending, messages):
                 if (log_name, code) not in unclassified:
                     unclassified.add((log_name, code))
                     judge.fail("log", f"{log_name}: unclassified warning {code} {text[:160]}")
+            elif messages[code] in LIMITS and stage_names.index(log_name) < routed_from:
+                # A limit missed before routing is the routed repair's to mend
+                continue
             elif messages[code] != "other":
                 # Each stage reads the constraints again from its own copy
                 message = SDC_PLACE.sub("", text)
@@ -281,6 +311,13 @@ def check_level(args, pending, messages):
     else:
         print(f"NOT RUN  {args.level} unrouted nets and router violations: {stage} is before routing", flush=True)
 
+    # Slew, capacitance and fanout limits, once routed
+    if routed:
+        check_limits(args.corners, counts, names, flow_checks, found, stage, judge)
+    else:
+        print(f"NOT RUN  {args.level} slew, capacitance and fanout limits: {stage} is before the routed repair",
+              flush=True)
+
     # Setup and hold slack
     if timed_log is None:
         judge.fail("metrics", f"no stage in {logs} has a worst setup slack")
@@ -302,6 +339,25 @@ def check_level(args, pending, messages):
             elif key not in judge.used_keys:
                 judge.fail("pending", f"{key} is listed, but its check did not fail")
     return judge
+
+
+# Limits at each corner, with the ports that the count freed
+def check_limits(corners, counts, names, path, found, stage, judge):
+    held = count_of(counts, "held_ports", path, judge)
+    freed = "" if held is None else f", {held} held ports freed{listing(names['held_ports'])}"
+    for corner, label in corners:
+        unparsed = count_of(counts, f"unparsed_limit_lines_{corner}", path, judge)
+        if unparsed:
+            judge.fail("report", f"{unparsed} unparsed lines of the limit report at {corner} in {path}"
+                       f"{listing(names[f'unparsed_limit_lines_{corner}'], 2)}")
+        for kind in LIMITS:
+            count = count_of(counts, f"{kind}_violations_{corner}", path, judge)
+            if count is not None:
+                judge.judge(kind, f"{kind} limit at {label}", count > 0,
+                            f"{count} pins over at {stage}{listing(names[f'{kind}_violations_{corner}'], 3)}{freed}")
+    for kind in LIMITS:
+        judge.judge(kind, f"{kind} limit warnings", len(found[kind]) > 0,
+                    f"{len(found[kind])} warnings in the routed logs{listing(found[kind], 3)}")
 
 
 # Router violations: the metric and the report must agree
@@ -339,7 +395,16 @@ def main():
     parser.add_argument("--reports", required=True, help="the flow's report folder of the level")
     parser.add_argument("--messages", required=True, help="table of the layout tool's warnings")
     parser.add_argument("--pending", default="signoff/pending", help="pending list")
+    parser.add_argument("--corners", nargs="+", required=True,
+                        help="the flow's corners at which the limits hold, as NAME or NAME=LABEL (slow=SS)")
+    parser.add_argument("--session-log", action="append", default=[], dest="session_logs",
+                        help="a session of the level's own, as NAME:STAGE, whose log follows that stage's")
     args = parser.parse_args()
+    args.corners = [tuple(entry.split("=", 1)) if "=" in entry else (entry, entry) for entry in args.corners]
+    for entry in args.session_logs:
+        if ":" not in entry or entry.split(":", 1)[1] not in STAGES:
+            parser.error(f"--session-log {entry}: give NAME:STAGE with a stage of {', '.join(STAGES)}")
+    args.session_logs = [tuple(entry.split(":", 1)) for entry in args.session_logs]
 
     pending = read_pending(args.pending)
     messages = read_messages(args.messages)
