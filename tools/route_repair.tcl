@@ -22,5 +22,19 @@ foreach mode {func shift} {
 set_mode func
 
 # Repair setup, hold and slew on extracted wires, and route the changes
+set extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
 repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
+  -extract_args $extract_args
+
+# Repair the limits of the nets that case analysis holds
+# At the top both modes hold the scan enable, so the repair above never sees
+# its tree. The functional mode frees the held ports for a second repair and
+# holds them again after it. Freed, the test ports also reach the clock muxes'
+# selects and move clock arrivals by a picosecond or two, so the second repair
+# leaves hold alone and aims at no setup margin, to mend limits only.
+source $::env(FLOW_DIR)/held_ports.tcl
+set_mode func
+set held [::free_held_ports]
+puts "Freed for the limits: $held"
+repair_routed_timing -skip_hold -setup_margin 0 -extract_args $extract_args
+::hold_ports $held
