@@ -208,3 +208,12 @@ routing.
      - 0 (1,071 tracks over the reserve, none short)
      - 0 (router)
      - 11,423 um2 cells
+   * - `Scan-enable slew at the top <scan-enable-slew.rst>`_, limits of the held nets in the routed repair
+     - cle_top
+     - GDS after the routed ECO, --only sign-off
+     - +11.4 ps
+     - 0
+     - +9.9 ps
+     -
+     - 0 (router)
+     - 11,394 um2 cells
