@@ -182,6 +182,7 @@ proc ::via_with_pad {template layer_name pad} {
 # apart, and the M7 to M8 via above them takes twice the rows of cuts.
 set split [expr {round($::env(TOP_PART_STACK_SPLIT) * $dbu)}]
 set added 0
+set patches 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     set lower {}
@@ -222,6 +223,25 @@ foreach net_name {VDD VSS} {
         }
       }
     }
+    # Take away the M6 and M7 patches that the grid drew at the stacks
+    # Near a partition's edge a stack can carry a plain M6 shape of its pad's
+    # size at its centre, which would join the two split pads into one shape
+    # taller than M6 allows (M6.W.2).
+    set centres {}
+    foreach entry $lower {
+      dict set centres [lindex $entry 2] 1
+    }
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M6 M7}} {
+        continue
+      }
+      set centre [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+      if {[dict exists $centres $centre]} {
+        odb::dbSBox_destroy $wire
+        incr patches
+      }
+    }
+
     foreach entry $lower {
       lassign $entry wire via xy
       lassign $xy x y
@@ -247,4 +267,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "Split [expr {$added / 2}] partition via stacks into two"
+puts "Split [expr {$added / 2}] partition via stacks into two and took away $patches M6 and M7 patches"
