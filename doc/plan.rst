@@ -337,7 +337,10 @@ and rows.
 
 Partitions use M1 to M5 for signals and supply. At the top, signals use M1 to
 M7, and supply uses M8 and M9 with via stacks down to the partitions' M5
-straps. The PLL has a routing blockage on M1 to M7 over its footprint, and
+straps. Over each partition, away from the band along its trunk edge where
+the top's signals cross it on M6, the top's M8 straps stand twice as dense
+and each crossing takes two stacks, because M6's width rules hold one stack
+to 6 cuts. The PLL has a routing blockage on M1 to M7 over its footprint, and
 its keep-out is free of cells. VDDA comes from two bumps beside the PLL and
 feeds only the PLL.
 

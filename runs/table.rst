@@ -217,3 +217,12 @@ routing.
      -
      - 0 (router)
      - 11,394 um2 cells
+   * - `Supply feed of the partitions <partition-feed.rst>`_, denser M8 and split stacks over the partitions
+     - cle_top
+     - GDS after the routed ECO, --only sign-off
+     - +7.6 ps
+     - 0
+     - +12.2 ps
+     - 0 (306 tracks over the reserve, none short)
+     - 0 (router), 210 M6.W.2 (deck, 437 windows)
+     - 11,410 um2 cells
