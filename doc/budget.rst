@@ -32,13 +32,13 @@ come from these runs:
        <../runs/top-shift-and-ir.rst>`_, with the m_axis reset synchronizer
 
 The clock insertion, the static IR and the flat figures of the shift mode
-come from the run of `Release 1.0 <../runs/release-1.0.rst>`_ (commit
-faf4230), whose partition is the same layout as above and whose top carries
-the grid and shift repair of `Static IR and supply via stacks at the top
-<../runs/top-ir-and-stacks.rst>`_ and `Hold in shift at the top
-<../runs/shift-hold.rst>`_. The port tables still give the first whole run
-of the top. The release moved the top's worst slacks by up to 13 ps (setup
-+15.5 to +11.4 ps at SS, hold -3.3 to +9.9 ps at FF).
+come from the run of `Release 1.1 <../runs/release-1.1.rst>`_ (commit
+c09fe37), whose partition is the same layout as above and whose top carries
+the partition feed of `Supply feed of the partitions
+<../runs/partition-feed.rst>`_ and the shift repair of `Hold in shift at the
+top <../runs/shift-hold.rst>`_. The port tables still give the first whole
+run of the top. Release 1.1 moved the top's worst slacks to +25.4 ps (setup
+at SS) and +11.8 ps (hold at FF), from +15.5 ps and -3.3 ps in that run.
 
 A figure that no run gives is marked *not measured*. A figure marked
 *estimate* comes from the derivation in `How the partition budgets were
@@ -70,7 +70,7 @@ The top's own flops and SRAMs are balanced to the partitions' latency, so that
 a register at the top and a register in a partition see about the same
 arrival. The latest sink of the block is therefore a sink at the top.
 
-.. list-table:: Run: Release 1.0 (``make insertion-delay``), latest sink of each segment
+.. list-table:: Run: `Release 1.1 <../runs/release-1.1.rst>`_ (``make insertion-delay``), latest sink of each segment
    :header-rows: 1
 
    * - Segment
@@ -80,43 +80,44 @@ arrival. The latest sink of the block is therefore a sink at the top.
      - FF
    * - Bypass mux and clock root, CLKOUT to the mux output
      - 45 ps
-     - 71.3 ps
-     - 49.8 ps
-     - 38.3 ps
+     - 63.4 ps
+     - 45.1 ps
+     - 35.2 ps
    * - Trunk, mux output to the partition clock pin (worst copy)
      - 170 ps
-     - 180.8 ps
-     - 146.3 ps
-     - 128.2 ps
+     - 222.3 ps
+     - 179.6 ps
+     - 157.6 ps
    * - Partition tree, clock pin to its latest sink (worst copy)
      - 365 ps
-     - 271.1 ps
-     - 216.5 ps
-     - 188.0 ps
+     - 270.7 ps
+     - 216.3 ps
+     - 187.8 ps
    * - Latest partition sink from CLKOUT
      - 580 ps
-     - 523.2 ps
-     - 412.7 ps
-     - 354.5 ps
-   * - Latest sink of the block from CLKOUT (a sequence-store SRAM)
+     - 556.4 ps
+     - 441.0 ps
+     - 380.6 ps
+   * - Latest sink of the block from CLKOUT
      - 640 ps
-     - 549.6 ps
-     - 432.2 ps
-     - 369.2 ps
+     - 576.0 ps (a sequence-store SRAM)
+     - 445.9 ps (the same SRAM)
+     - 380.6 ps (a partition register)
    * - Left of 640 ps
      -
-     - 90.4 ps
-     - 207.8 ps
-     - 270.8 ps
+     - 64.0 ps
+     - 194.1 ps
+     - 259.4 ps
 
 The check found 105,117 sinks on clk_core, 23,255 in each partition and
 12,097 at the top, and every one is within 640 ps at each corner. A
 partition's pin is read at the first cells that the top's clock wire reaches
 inside the copy. The mux and root and the trunk each run over their budgets
-at SS, by 26.3 ps and 10.8 ps, and the partition's tree stays 93.9 ps inside
-its own, so the sum keeps 90.4 ps of the cap. The top's own sinks are
-balanced to the partitions' arrival, and the latest of them is a
-sequence-store SRAM.
+at SS, by 18.4 ps and 52.3 ps, and the partition's tree stays 94.3 ps inside
+its own, so the sum keeps 64.0 ps of the cap. The trunk grew by 41 ps from
+Release 1.0 (180.8 ps at SS) with the rebuilt top, and the split was not
+traced further. The top's own sinks are balanced to the partitions'
+arrival, and the latest of them is a sequence-store SRAM.
 
 Port budgets
 ------------
@@ -234,14 +235,13 @@ register and SRAM of the block, the partitions' included, because the SoC's
 launch and capture clocks meet the block at its ports and the block's arrival
 is set by all of its sinks. The flat run uses that reference. The top's own
 session sees each partition only at its clock pin, and its reference stood
-up to 25 ps away at SS, so the routed repair of the shift mode keeps every
-input path 40 ps longer than the top's own session asks
+up to 25 ps away, so the routed repair of the shift mode keeps every input
+and output path 40 ps longer than the top's own session asks
 (``constraints/cle_top_shift_repair.sdc``). In the run of Release 1.0 the
-flat shift hold is +11.5 ps at SS, where it was -21.6 ps, and -3.45 ps at FF
-on one ring output (``u_ring.word_data[7][13]`` to ``ring_out_data[13]``),
-because the allowance covered the inputs only. The outputs need the same
-allowance, which was tried but not kept (`Closure after Release 1.0
-<../runs/after-release-1.0.rst>`_), so this miss is open.
+allowance covered the inputs only, and flat shift hold missed by 3.45 ps at
+FF on one ring output (``u_ring.word_data[7][13]`` to ``ring_out_data[13]``).
+With the outputs included, the run of Release 1.1 gives flat shift hold
++22.5 ps at SS and +11.8 ps at FF.
 
 Partition
 ~~~~~~~~~
@@ -444,11 +444,11 @@ Static IR
 
 The static drop at TT is shared out between the levels because their drops
 add: 1.8% at the top and 0.7% in the partition, 2.5% in all. The partition's
-run is fed only at the 448 points a rail where the top's via stacks land on
+run is fed only at the 1,216 points a rail where the top's via stacks land on
 its M5 straps, so its share includes the drop along M5. The top's run is fed
 at its bumps. ``make ir-sum`` adds the two levels' figures.
 
-.. list-table:: Run: `Release 1.0 <../runs/release-1.0.rst>`_, both levels' sign-off runs and ``make ir-sum``
+.. list-table:: Run: `Release 1.1 <../runs/release-1.1.rst>`_, both levels' sign-off runs and ``make ir-sum``
    :header-rows: 1
 
    * - Rail
@@ -456,23 +456,27 @@ at its bumps. ``make ir-sum`` adds the two levels' figures.
      - Top, 1.8%
      - Both levels, 2.5%
    * - VDD
-     - 0.46% (3.2 mV)
-     - 1.54% (10.8 mV at ``clkbuf_leaf_3__016510_``, 180.0, 165.5 um)
-     - 2.00%
+     - 0.41% (2.89 mV)
+     - 1.48% (10.4 mV at ``u_part0``)
+     - 1.90%
    * - VSS
-     - 0.51% (3.59 mV)
-     - 1.45% (10.1 mV at ``clkbuf_leaf_3__016510_``, 180.0, 165.2 um)
-     - 1.96%
+     - 0.39% (2.74 mV)
+     - 1.31% (9.19 mV at ``_085326_``, 494.0, 198.2 um)
+     - 1.70%
    * - VDDA
      -
      - 0.31% (2.18 mV at ``u_pll``), against 2%, held to 1.8% by sign-off
      -
 
-Both levels meet their shares on every rail. The top's worst points are a
-clock leaf buffer in the partitions' cross channel. Before the SRAM strap
-pairs and grids of `Static IR and supply via stacks at the top
-<../runs/top-ir-and-stacks.rst>`_ the top read 2.06% and 2.85% in the pin
-channel between the sequence store's SRAM pairs, under the notch.
+Both levels meet their shares on every rail. The top's sign-off gives each
+partition the power of the partition's own run (44.67 mW) and draws it at
+the ends and the middle of the partition's M5 straps, so the top's VDD
+figure is set by the stacks nearest those points. Over each partition an M8
+strap stands between each regular pair and each crossing takes two stacks,
+outside the band along the trunk edge where the top's signals cross on M6
+(`Supply feed of the partitions <../runs/partition-feed.rst>`_). With one
+stack a crossing and the regular straps, Release 1.0 read 2.11% and 2.00%
+at the partitions' pins.
 
 Cells at the top
 ----------------

@@ -226,3 +226,21 @@ routing.
      - 0 (306 tracks over the reserve, none short)
      - 0 (router), 210 M6.W.2 (deck, 437 windows)
      - 11,410 um2 cells
+   * - `Release 1.1 <release-1.1.rst>`_, cle_part
+     - cle_part
+     - whole sign-off at the release bars, SIGNOFF PASS
+     - +18.0 ps
+     - 0
+     - +12.0 ps
+     -
+     - 0 (deck)
+     - 30,297 um2 die
+   * - `Release 1.1 <release-1.1.rst>`_, cle_top
+     - cle_top
+     - whole sign-off at the release bars, SIGNOFF PASS
+     - +25.4 ps
+     - 0
+     - +11.8 ps
+     - 0 (252 tracks over the reserve, none short)
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,595 um2 cells
