@@ -111,9 +111,10 @@ Sign-off, cle_top::
      - 275.5 mW
      - 276.6 mW
 
-Control mutant 93 survived again: its proof of equivalence was left
-undecided in this run, as in Release 1.0, and ``tb/README.rst`` gives why
-no port shows it and the proof of that made outside sign-off.
+Control mutant 93 survived again, as in Release 1.0. The bench gives the
+same output with and without it in every run, and sign-off's proof that it
+changes no output decides in some runs and not in others. ``tb/README.rst``
+gives why no port of ``cle_top`` shows it.
 
 Own checks, as they printed::
 
