@@ -170,7 +170,10 @@ CI
 
 ``.ci/run`` from a fresh clone of the release commit with an empty HOME
 passed 14 of 14 steps in 1,519 s (25 minutes), beside this run's flow and
-sign-off. Later commits change only records and documents.
+sign-off. A second run from a fresh clone of commit fc5a4b2, with an empty
+HOME and no other run on the machine, passed
+14 of 14 in 1,996 s (33 minutes). Commits after fc5a4b2 change only this
+record.
 
 What was not run
 ----------------
