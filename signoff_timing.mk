@@ -77,3 +77,19 @@ insertion-delay: $(INSERTION_SESSIONS)
 	  if [ "$$(cat $(CHECKS_DIR)/insertion_delay/$$corner.rc 2>/dev/null)" != 0 ]; then \
 	    echo "insertion delay $$corner failed (log $(CHECKS_DIR)/insertion_delay/$$corner.log)"; status=1; fi; \
 	done; exit $$status
+
+# Clock trunk stages at SS, from the bypass mux to each partition's clock pin
+# It reuses the insertion delay session, so the trunk's ends are the split's.
+.PHONY: clock-trunk
+clock-trunk:
+	@mkdir -p $(CHECKS_DIR)/clock_trunk
+	@echo "clock trunk SS"
+	@$(call flat_env,SS) FLAT_SDC=constraints/cle_top_func.sdc \
+	  INSERTION_CORNER=SS INSERTION_CLOCK=clk_core INSERTION_SOURCE=u_pll/CLKOUT INSERTION_CAP_PS=$(INSERTION_CAP_PS) \
+	  INSERTION_SINK_CELLS="DFF* SDF* ASYNC_DFF* fakeram*" INSERTION_MUX_PIN=u_clock_reset.u_core_clock_mux.u_ao/Y INSERTION_PART_CLOCK=clk_core \
+	  INSERTION_REPORT=$(CHECKS_DIR)/clock_trunk/SS.pins TRUNK_REPORT=$(CHECKS_DIR)/clock_trunk/SS.stages \
+	  $(FLAT_CMD) scripts/clock_trunk.tcl > $(CHECKS_DIR)/clock_trunk/SS.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_trunk/SS.log; exit 1; }
+	@grep -E '^(insertion SS split|clock trunk|PASS|FAIL)' $(CHECKS_DIR)/clock_trunk/SS.log
+	@$(PYTHON) scripts/clock_trunk_wires.py $(CHECKS_DIR)/clock_trunk/SS.stages $(TOP_RESULTS)/6_final.def \
+	  | tee $(CHECKS_DIR)/clock_trunk/SS.wires
