@@ -58,9 +58,9 @@ The insertion delay from ``u_pll/CLKOUT`` to any flop or SRAM is capped at
    * - Bypass mux and clock root
      - 45 ps
    * - Trunk to the partition clock pin
-     - 170 ps
+     - 225 ps
    * - Partition tree, from its corner pin to its sinks
-     - 365 ps
+     - 310 ps
    * - Reserve
      - 60 ps
    * - Total
@@ -84,12 +84,12 @@ arrival. The latest sink of the block is therefore a sink at the top.
      - 45.1 ps
      - 35.2 ps
    * - Trunk, mux output to the partition clock pin (worst copy)
-     - 170 ps
+     - 225 ps
      - 222.3 ps
      - 179.6 ps
      - 157.6 ps
    * - Partition tree, clock pin to its latest sink (worst copy)
-     - 365 ps
+     - 310 ps
      - 270.7 ps
      - 216.3 ps
      - 187.8 ps
@@ -112,12 +112,106 @@ arrival. The latest sink of the block is therefore a sink at the top.
 The check found 105,117 sinks on clk_core, 23,255 in each partition and
 12,097 at the top, and every one is within 640 ps at each corner. A
 partition's pin is read at the first cells that the top's clock wire reaches
-inside the copy. The mux and root and the trunk each run over their budgets
-at SS, by 18.4 ps and 52.3 ps, and the partition's tree stays 94.3 ps inside
-its own, so the sum keeps 64.0 ps of the cap. The trunk grew by 41 ps from
-Release 1.0 (180.8 ps at SS) with the rebuilt top, and the split was not
-traced further. The top's own sinks are balanced to the partitions'
-arrival, and the latest of them is a sequence-store SRAM.
+inside the copy. The mux and root run 18.4 ps over their budget at SS, the
+trunk stays 2.7 ps inside its corrected budget and the partition's tree
+39.3 ps inside its own, so the sum keeps 64.0 ps of the cap. The top's own
+sinks are balanced to the partitions' arrival, and the latest of them is a
+sequence-store SRAM.
+
+The plan first gave the trunk 170 ps and the partition tree 365 ps. Neither
+release met 170 ps at SS (180.8 ps in Release 1.0, 222.3 ps in Release 1.1),
+and the routed partition, the same layout in both releases, takes 270.7 ps.
+The trunk budget is therefore raised to 225 ps and the partition's is cut to
+310 ps, which leaves the 580 ps to a partition sink and the 640 ps cap as they
+were. The reason for the trunk's growth is given below. The overrun of the
+mux and root was not traced.
+
+The trunk at SS
+~~~~~~~~~~~~~~~
+
+The trunk leaves the bypass mux near the PLL, runs north on M7 beside the
+east edge of ``u_part1``, and then west on M6 and M7 along the partitions'
+trunk edges to the cross, where one buffer drives the four partition clock
+pins. Its route is the same in both releases and on the same layers. Over the
+partitions it lies within 5 um of their trunk edges (y from 173 to 193 um),
+which is inside the band where the partition feed adds no M8 strap and no
+split stack (`Supply feed of the partitions <../runs/partition-feed.rst>`_), so the
+trunk meets no via stack of the feed and makes no detour.
+
+Release 1.1 reaches the same pins through seven buffers where Release 1.0
+used four. The wire delay is within 2.6 ps of Release 1.0's, and the three
+added buffers account for the rest of the 41.5 ps. The long run to the cross
+takes one more BUFx12f repeater (``clkbuf_4_0_0__016510_``), and the cross
+holds three buffers where Release 1.0 had one. The BUFx8 that ends the run,
+``clkbuf_5_0_0__016510_``, feeds ``clkbuf_6_0__f__016510_`` and then
+``clkbuf_leaf_0__016510_``, both within 3 um of it, so 36.0 ps passes in
+buffers that stand in one place.
+
+.. list-table:: Run: `Clock trunk at the top <../runs/clock-trunk.rst>`_ (``make clock-trunk`` on the builds of Release 1.0 and Release 1.1, sign-off extraction at SS), ``u_part1``, delay of each buffer and of the wire after it
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - Release 1.1
+   * - Mux output to the root buffer
+     - 13.6 um, 1.2 ps
+     - 3.6 um, 0.6 ps
+   * - Root buffer ``clkbuf_0``
+     - BUFx16f at (413.3, 48.1), 27.8 ps
+     - BUFx16f at (413.3, 31.6), 25.9 ps
+   * - Wire, M6 and M7
+     - 130.9 um, 13.5 ps, 45.5 ps slew at the next input
+     - 145.2 um, 20.2 ps, 64.5 ps slew
+   * - Repeater ``clkbuf_2_0_0`` at the east edge of ``u_part1``
+     - BUFx12f at (355.3, 119.9), 22.7 ps
+     - BUFx12f at (355.3, 117.7), 24.7 ps
+   * - Wire, M6 and M7
+     - 160.8 um, 22.2 ps, 70.4 ps slew
+     - 145.8 um, 20.3 ps, 65.8 ps slew
+   * - Repeater on the partitions' trunk edge
+     - ``clkbuf_3_0__f`` BUFx8 at (265.5, 179.8), 43.3 ps, driving 30.5 fF
+     - ``clkbuf_3_0_0`` BUFx12f at (281.7, 179.8), 27.2 ps
+   * - Wire, M6 and M7, with a branch to the top's tree
+     - 227.9 um to the cross, 18.0 ps, 74.8 ps slew
+     - 170.0 um, 7.6 ps, 39.4 ps slew
+   * - Added repeater ``clkbuf_4_0_0``
+     -
+     - BUFx12f at (245.2, 183.6), 21.5 ps, then 86.9 um and 8.0 ps
+   * - Added buffer at the cross ``clkbuf_5_0_0``
+     -
+     - BUFx8 at (178.3, 183.9), 26.6 ps, then 1.5 um and 0.3 ps
+   * - Added buffer at the cross ``clkbuf_6_0__f``
+     -
+     - BUFx12f at (179.2, 183.3), 15.4 ps, then 2.9 um and 0.4 ps
+   * - Cross buffer ``clkbuf_leaf_0``, four partition pins
+     - BUFx12f at (173.2, 183.3), 28.4 ps
+     - BUFx12f at (177.3, 183.6), 19.9 ps
+   * - Wire to the partition's first cell
+     - 40.4 um, 3.7 ps, 27.4 ps slew
+     - 42.7 um, 3.8 ps, 25.5 ps slew
+   * - Buffers, their delay and the wires' delay
+     - 4, 122.3 ps, 58.5 ps
+     - 7, 161.1 ps, 61.1 ps
+   * - Trunk
+     - 180.8 ps
+     - 222.3 ps
+
+The three added buffers are the tree builder's choice on the placement of
+Release 1.1, and the whole clk_core tree moved with them. The mean arrival
+at the top's registers rose from 506.7 ps to 539.6 ps, and at the
+partitions' registers by 33 ps, because the top's sinks and the partitions
+are balanced against each other. The netlist and constraints entering the
+layout are the same in both releases, and the partition feed is the one
+change made before placement. The feed's wires do not reach the tree
+builder: with every supply wire taken out of the placed database, it built
+the same tree on each release's placement. Why it builds a later tree on
+Release 1.1's placement was not established.
+
+Release 1.0 carried the same route through four buffers in 180.8 ps, so a
+later base release could recover up to 41 ps by building the trunk from the
+root to the cross as a fixed chain before the tree builder runs, and hanging
+the partition pins on it, as the flow already does for the SRAMs' clock pins.
+That was not tried, and it would still leave the trunk over 170 ps.
 
 Port budgets
 ------------

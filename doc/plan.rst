@@ -357,8 +357,8 @@ Budgets
    * - Static IR, VDDA
      - 2% required, held to the top's 1.8% by sign-off
    * - Clock insertion, u_pll/CLKOUT to every flop and SRAM, any corner
-     - 640 ps: mux and root 45 ps, trunk to the partition clock pin 170 ps,
-       inside the partition from its corner pin 365 ps, 60 ps left
+     - 640 ps: mux and root 45 ps, trunk to the partition clock pin 225 ps,
+       inside the partition from its corner pin 310 ps, 60 ps left
    * - Setup at SS 0.63 V 100 C with 5% OCV
      - met, and within 5% of the period at trial placement
    * - Hold at SS and FF
@@ -374,7 +374,12 @@ stacks land on its M5 straps, so its 0.7% includes the drop along M5, and
 the project's flat check adds the two figures. The SRAMs count 3.5 mW
 (256x128) and 5 mW (256x256), and the PLL 3 mW on VDDA.
 
-The clock insertion split gives the partition 365 ps, because its clock pin
-is at a corner and its tree needs about 138 um to reach the centre before it
-fans out. The top's own sinks are balanced to the routed partition's
-measured latency. The partition port budgets are in the Budget record.
+The clock insertion split first gave the trunk 170 ps and the partition
+365 ps, because the partition's clock pin is at a corner and its tree needs
+about 138 um to reach the centre before it fans out. The routed partition
+takes 270.7 ps at SS, and the trunk took 180.8 ps in Release 1.0 and
+222.3 ps in Release 1.1, where the tree builder put three more buffers on the
+same route. The split now gives the trunk 225 ps and the partition 310 ps.
+The Budget record gives the trunk's stages. The top's own sinks are
+balanced to the routed partition's measured latency. The partition port
+budgets are in the Budget record.
