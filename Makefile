@@ -258,3 +258,4 @@ include ci.mk
 -include verify.mk
 include signoff.mk
 include handoff.mk
+include eco.mk

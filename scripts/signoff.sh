@@ -24,8 +24,9 @@ step() {
   fi
 }
 
-# Layout of both levels, and the feed points that it gives sign-off
-for target in gds-part views-part gds-top power-sources; do
+# Layout of both levels as released, the feed points that it gives sign-off,
+# and the ECO on the released top
+for target in gds-part views-part gds-top power-sources eco eco-design; do
   step "$target"
 done
 if [ "$failed" -gt 0 ]; then
@@ -34,13 +35,15 @@ if [ "$failed" -gt 0 ]; then
   exit 1
 fi
 
-# The sign-off command, the partition first
+# The sign-off command, the partition first, then the ECO's top
+# The released top keeps its own target, signoff-top, which this run leaves out.
 step signoff-part
-step signoff-top
+step signoff-eco
 
-# The project's own checks
+# The ECO's netlist against the patched RTL, and the project's own checks on the ECO's top
+step equiv-eco
 for target in ${SIGNOFF_CHECKS:-flat-timing insertion-delay layout-check ir-sum scan-shift x-check}; do
-  step "$target"
+  step "eco-$target"
 done
 
 echo "signoff: failed steps: ${failed_steps[*]:-none}"
