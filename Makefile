@@ -16,6 +16,61 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_BUILD := $(abspath $(BUILD))/flow
 
+# Content stamps
+# A rule lists $(call content,FILES) in place of FILES to be remade when their
+# content changes, whatever their dates:
+#   $(PART_DIR)/synth/cle_part.v: $(call content,$(RTL_FILES) $(SYNTH_SCRIPT))
+# Name a source by its path in the checkout and a built file by the absolute
+# path that its rule makes, since the stamp of a built file makes that file
+# first. Each stamp holds the file's SHA-256 and is dated when the content last
+# changed. It lies under $(BUILD)/stamps at src/ and the path in the checkout,
+# at build/ and the path in the build folder, or at root/ and the absolute path.
+# GDS is hashed with its record dates zeroed. A new stamp of a built file takes
+# the file's date, and a new stamp of a source is dated 1970, so that a build
+# folder without stamps reruns nothing for a fresh checkout.
+BUILD_DIR := $(abspath $(BUILD))
+STAMPS := $(BUILD)/stamps
+content = $(foreach file,$(abspath $(1)),$(STAMPS)/$(call content_name,$(file)).sha)
+content_name = $(if $(filter $(BUILD_DIR)/%,$(1)),build/$(patsubst $(BUILD_DIR)/%,%,$(1)),$(if \
+  $(filter $(CURDIR)/%,$(1)),src/$(patsubst $(CURDIR)/%,%,$(1)),root$(1)))
+
+# Check every stamp on every run
+# The recipes start with + so that make -n and make -q run them too and then read
+# the stamps' dates, which move only on a change. Under make -n a built file that
+# would be remade is compared as it stands, so the stages after it show only a
+# note. A .seen file beside each stamp holds the size, times and inode that the
+# file had when last hashed, and the file is read again only when they differ.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+content_check = $(call content_say,$(shell [ -e $(2) ] && [ "$$(stat -L -c '%s %.9Y %.9Z %i' $(1))" = \
+  "$$(cat $(basename $(2)).seen)" ] || $(PYTHON) scripts/content_stamp.py $(3) $(1) $(2)),$(.SHELLSTATUS),$(1))
+content_say = $(if $(filter 0,$(2)),$(if $(1),$(info $(1))),$(error content: cannot stamp $(3)))
+
+# Keep every file that a stamp names
+# Such a file is named in no rule of its own, so make would take it for an
+# intermediate file and delete it after the run.
+$(if $(filter notintermediate,$(.FEATURES)),,$(error content stamps need GNU make 4.4 or later))
+.NOTINTERMEDIATE:
+.PRECIOUS: $(STAMPS)/src/%.sha $(STAMPS)/build/%.sha $(STAMPS)/root/%.sha $(STAMPS)/build/%.seen
+.PHONY: FORCE
+
+$(STAMPS)/build/%.sha: $(BUILD_DIR)/% FORCE | $(STAMPS)/build/%.seen
+	+@$(if $(and $(DRY_RUN),$(if $(wildcard $<),,missing)),$(info content: $< is made above),\
+	  $(call content_check,$<,$@,--built))
+
+# Note a built file that make -n would remake, which make sees as newer than its .seen
+$(STAMPS)/build/%.seen: $(BUILD_DIR)/%
+	+@$(if $(DRY_RUN),$(if $(shell [ -e $@ ] && [ ! $< -nt $@ ] && echo remade),\
+	  $(info content: $< is remade above, and the stages after it follow only if its content changes)))
+
+$(STAMPS)/root/%.sha: /% FORCE
+	+@$(call content_check,$<,$@)
+
+$(STAMPS)/src/%.sha: % FORCE
+	+@$(call content_check,$<,$@)
+
+$(STAMPS)/src/%.sha: FORCE
+	@echo "content: $* is missing"; exit 1
+
 # Standard cells of one corner (SS, TT or FF), in all three thresholds
 corner_libs = $(foreach vt,R L SL,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Content stamp of one file
+import argparse
+import hashlib
+import mmap
+import os
+import sys
+import tempfile
+
+GDS_DATED_RECORDS = (0x01, 0x05)
+
+
+def write_atomic(path, text):
+    folder = os.path.dirname(path)
+    os.makedirs(folder, exist_ok=True)
+    handle, temporary = tempfile.mkstemp(dir=folder, prefix='.' + os.path.basename(path))
+    with os.fdopen(handle, 'w') as stream:
+        stream.write(text)
+    os.replace(temporary, path)
+
+
+def read_text(path):
+    try:
+        with open(path) as stream:
+            return stream.read().strip()
+    except FileNotFoundError:
+        return None
+
+
+def gds_digest(data):
+    # Hash the stream with the dates of BGNLIB and BGNSTR zeroed, since every
+    # writer stamps them. None means the records do not parse.
+    digest = hashlib.sha256()
+    position = start = 0
+    while position + 4 <= len(data):
+        length = (data[position] << 8) | data[position + 1]
+        if length < 4 or position + length > len(data):
+            return None
+        if data[position + 2] in GDS_DATED_RECORDS:
+            digest.update(data[start:position + 4])
+            digest.update(bytes(length - 4))
+            start = position + length
+        position += length
+    if position != len(data):
+        return None
+    digest.update(data[start:])
+    return digest.hexdigest()
+
+
+def file_digest(path):
+    with open(path, 'rb') as stream:
+        if os.fstat(stream.fileno()).st_size == 0:
+            return hashlib.sha256().hexdigest()
+        with mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
+            if path.endswith('.gds'):
+                digest = gds_digest(memoryview(data))
+                if digest is not None:
+                    return digest
+                print(f'content: {path} does not parse as GDS, so it is compared byte for byte')
+            return hashlib.sha256(data).hexdigest()
+
+
+def seconds(nanoseconds):
+    # Write times as stat -c %.9Y does, which the Makefile compares first
+    return f'{nanoseconds // 10**9}.{nanoseconds % 10**9:09d}'
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Rewrite a content stamp only when the content changed.')
+    parser.add_argument('file')
+    parser.add_argument('stamp')
+    parser.add_argument('--built', action='store_true',
+                        help='the file is made by the flow, so a new stamp takes its date')
+    args = parser.parse_args()
+
+    # Skip the hash while the file's status is the one last hashed
+    try:
+        status = os.stat(args.file)
+    except OSError as error:
+        print(f'content: cannot stamp {args.file}: {error.strerror}', file=sys.stderr)
+        return 1
+    seen_path = args.stamp[:-len('.sha')] + '.seen'
+    seen = f'{status.st_size} {seconds(status.st_mtime_ns)} {seconds(status.st_ctime_ns)} {status.st_ino}'
+    old = read_text(args.stamp)
+    if old is not None and read_text(seen_path) == seen:
+        return 0
+
+    # Rewrite the stamp only for new content, so that its date marks the change
+    new = file_digest(args.file)
+    if old != new:
+        write_atomic(args.stamp, new + '\n')
+        if old is None and args.built:
+            os.utime(args.stamp, ns=(status.st_atime_ns, status.st_mtime_ns))
+            print(f'content: new stamp for {args.file}, dated as the file')
+        elif old is None:
+            os.utime(args.stamp, (0, 0))
+            print(f'content: new stamp for {args.file}, dated 1970 so that targets already made from it stand')
+        else:
+            print(f'content: {args.file} changed')
+    write_atomic(seen_path, seen + '\n')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
