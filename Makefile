@@ -121,7 +121,7 @@ LANES ?= 2
 synth-part: $(PART_DIR)/synth/cle_part.v
 synth-top: $(TOP_DIR)/synth/cle_top.v
 
-$(PART_DIR)/synth/cle_part.v: $(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT)
+$(PART_DIR)/synth/cle_part.v: $(call content,$(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT))
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_part SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" SYNTH_MACRO_LIB_FILES="$(LIB_DIR)/fakeram_256x128.lib" \
@@ -131,7 +131,7 @@ $(PART_DIR)/synth/cle_part.v: $(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT)
 	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # The partition is a black box here; its placed view gives the arcs when it exists.
-$(TOP_DIR)/synth/cle_top.v: $(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib
+$(TOP_DIR)/synth/cle_top.v: $(call content,$(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib)
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
@@ -172,20 +172,22 @@ endef
 place-part: $(PART_RESULTS)/3_place.def
 place-top: $(TOP_RESULTS)/3_place.def
 
-$(PART_RESULTS)/3_place.def: $(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_part/config.mk \
-    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
-	$(call orfs_place,$<,$(PART_RESULTS),$(PART_SDC),$(ORFS_PART))
+$(PART_RESULTS)/3_place.def: $(call content,$(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_part/config.mk \
+    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl)
+	$(call orfs_place,$(PART_DIR)/synth/cle_part.v,$(PART_RESULTS),$(PART_SDC),$(ORFS_PART))
 
-$(TOP_RESULTS)/3_place.def: $(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
+$(TOP_RESULTS)/3_place.def: $(call content,$(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
     flow/floorplan_top.tcl flow/pdn_top.tcl flow/post_pdn_top.tcl flow/pdn_part_feed.tcl flow/bumps_top.tcl \
     flow/scan_swap.tcl flow/scan_stitch.tcl \
-    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LEF)
-	$(call orfs_place,$<,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
+    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LEF))
+	$(call orfs_place,$(TOP_DIR)/synth/cle_top.v,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
 
 # Layout after placement, one make call a stage
 # Each call marks the stage's inputs as old (-o), so that it starts from the
 # saved database of the stage before, and removes the outputs of the stages
-# after it, which would otherwise count as new.
+# after it, which would otherwise count as new. A stage that runs again thus
+# reruns every stage after it even if its database comes out the same, and the
+# stamps of the databases spare the later stages only a touch or a copy.
 # $(call orfs_stage,MAKE,RESULTS,INPUTS,TARGET,STALE)
 define orfs_stage
 	rm -f $(addprefix $(2)/,$(5))
@@ -203,16 +205,17 @@ grt-part: $(PART_RESULTS)/5_1_grt.odb
 route-part: $(PART_RESULTS)/5_route.odb
 gds-part: $(PART_RESULTS)/6_final.gds
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.def flow/cle_part/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+$(PART_RESULTS)/4_cts.odb: $(call content,$(PART_RESULTS)/3_place.def flow/cle_part/route.mk flow/cts_prepare.tcl \
+    flow/cts_repair.tcl)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc,cts,$(CTS_OUT) $(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
+$(PART_RESULTS)/5_1_grt.odb: $(call content,$(PART_RESULTS)/4_cts.odb)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) flow/held_ports.tcl $(PART_SHIFT_SDC)
+$(PART_RESULTS)/5_route.odb: $(call content,$(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) flow/held_ports.tcl $(PART_SHIFT_SDC))
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/6_final.gds: $(call content,$(PART_RESULTS)/5_route.odb)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,finish,$(FINISH_OUT))
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
@@ -220,10 +223,11 @@ grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.def flow/cle_top/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.def flow/cle_top/route.mk flow/cts_prepare.tcl \
+    flow/cts_repair.tcl)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc,cts,$(CTS_OUT) $(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
 # The top's routed repair runs as a timing ECO on the routed database, in a
@@ -237,17 +241,19 @@ TOP_ECO = CORNERS="slow fast" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=10 ROUTE_SLEW_AIM=160 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   FLOW_DIR=$(abspath flow)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) flow/held_ports.tcl \
-    $(TOP_SHIFT_SDC)
+$(TOP_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) \
+    flow/held_ports.tcl $(TOP_SHIFT_SDC))
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
 	$(TOP_ECO) $(PNR_CMD) -threads $(NUM_CORES) flow/route_eco.tcl 2>&1 | tee $(TOP_DIR)/logs/asap7/cle_top/base/5_4_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(call content,$(TOP_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,finish,$(FINISH_OUT))
 
 # Partition views from the routed database, one corner a session
+# The GDS stands for the finished layout. Its stamp ignores the record dates, so
+# a GDS written again from the same layout remakes neither the views nor the top.
 # Views are written without the ports' driving cells, which the top supplies itself.
 PART_VIEWS_SDC := $(firstword $(wildcard constraints/cle_part_views.sdc) $(PART_VIEWS)/cle_part.views.sdc)
 PART_VIEW_INPUTS := $(PART_RESULTS)/6_final.gds $(PART_VIEWS_SDC) flow/views_part.tcl
@@ -255,17 +261,17 @@ view_session = VIEW_DB=$(PART_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(PART_VIE
   VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR)
 views-part: $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_tt.lib $(PART_VIEWS)/cle_part_ff.lib
 
-$(PART_VIEWS)/cle_part.views.sdc: $(PART_SDC)
+$(PART_VIEWS)/cle_part.views.sdc: $(call content,$(PART_SDC))
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	grep -v '^[[:space:]]*set_driving_cell' $(PART_SDC) > $@
 
-$(PART_VIEWS)/cle_part_%.lib: $(PART_VIEW_INPUTS)
+$(PART_VIEWS)/cle_part_%.lib: $(call content,$(PART_VIEW_INPUTS))
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z)) $(LIB_DIR)/fakeram_256x128.lib" \
 	VIEW_LEF="" $(view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/views_part.tcl 2>&1 | tee $(PART_VIEWS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PART_VIEWS)/cle_part.lef: $(PART_VIEW_INPUTS)
+$(PART_VIEWS)/cle_part.lef: $(call content,$(PART_VIEW_INPUTS))
 	mkdir -p $(@D)
 	VIEW_CORNER="" VIEW_LIBS="$(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib" \
 	VIEW_LEF=$@ $(view_session) \
@@ -284,26 +290,26 @@ floorplan-check: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 # Pictures of the placed levels, reduced to a few colours for runs/
 pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png runs/cle_top_route.png
 
-runs/%_place.png: $(FLOW_BUILD)/%_place.png
-	magick $< -resize 640x640 -colors 32 -strip $@
+runs/%_place.png: $(call content,$(FLOW_BUILD)/%_place.png)
+	magick $(FLOW_BUILD)/$*_place.png -resize 640x640 -colors 32 -strip $@
 
-runs/%_route.png: $(FLOW_BUILD)/%_route.png
-	magick $< -resize 640x640 -colors 32 -strip $@
+runs/%_route.png: $(call content,$(FLOW_BUILD)/%_route.png)
+	magick $(FLOW_BUILD)/$*_route.png -resize 640x640 -colors 32 -strip $@
 
-$(FLOW_BUILD)/cle_part_place.png: $(PART_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+$(FLOW_BUILD)/cle_part_place.png: $(call content,$(PART_RESULTS)/3_place.def)
+	PICTURE_DEF=$(PART_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-$(FLOW_BUILD)/cle_part_route.png: $(PART_RESULTS)/6_final.gds
+$(FLOW_BUILD)/cle_part_route.png: $(call content,$(PART_RESULTS)/6_final.gds)
 	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-$(FLOW_BUILD)/cle_top_place.png: $(TOP_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
+$(FLOW_BUILD)/cle_top_place.png: $(call content,$(TOP_RESULTS)/3_place.def)
+	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-$(FLOW_BUILD)/cle_top_route.png: $(TOP_RESULTS)/6_final.gds
+$(FLOW_BUILD)/cle_top_route.png: $(call content,$(TOP_RESULTS)/6_final.gds)
 	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
