@@ -70,7 +70,7 @@ $(HANDOFF_DIR)/netlist/cle_part.v: | handoff-inputs
 	cp $(PART_RESULTS)/6_final.v $@
 
 # Abstract with the notch and the PLL keep-out
-$(HANDOFF_DIR)/lef/cle_top.lef: flow/views_top.tcl | handoff-inputs
+$(HANDOFF_DIR)/lef/cle_top.lef: $(call content,flow/views_top.tcl) | handoff-inputs
 	mkdir -p $(@D)
 	VIEW_CORNER="" VIEW_LIBS="" VIEW_LEF=$@ VIEW_NOTCH="$(HANDOFF_NOTCH)" VIEW_PLL_KEEPOUT="$(HANDOFF_PLL_KEEPOUT)" \
 	VIEW_KEEPOUT_LAYERS="$(HANDOFF_KEEPOUT_LAYERS)" $(top_view_session) \
@@ -78,10 +78,11 @@ $(HANDOFF_DIR)/lef/cle_top.lef: flow/views_top.tcl | handoff-inputs
 
 # Timing views, one corner a session
 # Views are written without the ports' driving cells, which the chip supplies itself.
-$(HANDOFF_WORK)/cle_top.views.sdc: $(TOP_SDC) | handoff-inputs
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+$(HANDOFF_WORK)/cle_top.views.sdc: $(call content,$(TOP_SDC)) | handoff-inputs
+	grep -v '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $@
 
-$(HANDOFF_DIR)/lib/cle_top_%.lib $(HANDOFF_DIR)/spef/cle_top_%.spef: $(HANDOFF_WORK)/cle_top.views.sdc flow/views_top.tcl | handoff-inputs
+$(HANDOFF_DIR)/lib/cle_top_%.lib $(HANDOFF_DIR)/spef/cle_top_%.spef: \
+    $(call content,$(HANDOFF_WORK)/cle_top.views.sdc flow/views_top.tcl) | handoff-inputs
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
 	VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" VIEW_LEF="" VIEW_SDC=$(HANDOFF_WORK)/cle_top.views.sdc \
 	VIEW_EXTRACT=1 VIEW_LIBRARY=cle_top_$* VIEW_LIB=$(HANDOFF_DIR)/lib/cle_top_$*.lib \
@@ -89,13 +90,13 @@ $(HANDOFF_DIR)/lib/cle_top_%.lib $(HANDOFF_DIR)/spef/cle_top_%.spef: $(HANDOFF_W
 	$(PNR_CMD) -threads $(NUM_CORES) flow/views_top.tcl 2>&1 | tee $(HANDOFF_WORK)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # Shift timing views on the parasitics that the same corner's functional session wrote
-# The functional pattern above matches these names too. Make takes the rule with the shorter stem,
-# which is this one.
-$(HANDOFF_WORK)/cle_top_shift.views.sdc: constraints/cle_top_shift.sdc | handoff-inputs
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+# The functional pattern above matches these names too, so this rule names its targets.
+$(HANDOFF_WORK)/cle_top_shift.views.sdc: $(call content,constraints/cle_top_shift.sdc) | handoff-inputs
+	grep -v '^[[:space:]]*set_driving_cell' constraints/cle_top_shift.sdc > $@
 
-$(HANDOFF_DIR)/lib/cle_top_shift_%.lib: $(HANDOFF_WORK)/cle_top_shift.views.sdc $(HANDOFF_DIR)/spef/cle_top_%.spef \
-    flow/views_top.tcl | handoff-inputs
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_shift_$(corner).lib): $(HANDOFF_DIR)/lib/cle_top_shift_%.lib: \
+    $(call content,$(HANDOFF_WORK)/cle_top_shift.views.sdc $(HANDOFF_DIR)/spef/cle_top_%.spef flow/views_top.tcl) \
+    | handoff-inputs
 	VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" VIEW_LEF="" VIEW_SDC=$(HANDOFF_WORK)/cle_top_shift.views.sdc \
 	VIEW_EXTRACT=0 VIEW_LIBRARY=cle_top_shift_$* VIEW_LIB=$@ \
 	VIEW_SPEF=$(HANDOFF_DIR)/spef/cle_top_$*.spef $(top_view_session) \
@@ -114,23 +115,24 @@ $(HANDOFF_DIR)/spef/cle_part_%.spef: | handoff-inputs
 	cp $(PART_VIEWS)/cle_part_$*.spef $@
 
 # Mode constraints, as kept in the repository and as resolved on the routed top
-$(HANDOFF_DIR)/sdc/source/cle_top_%.sdc: constraints/cle_top_%.sdc | handoff-inputs
+$(HANDOFF_DIR)/sdc/source/cle_top_%.sdc: $(call content,constraints/cle_top_%.sdc) | handoff-inputs
 	mkdir -p $(@D)
-	cp $< $@
+	cp constraints/cle_top_$*.sdc $@
 
-$(HANDOFF_DIR)/sdc/cle_top_%.sdc: constraints/cle_top_%.sdc flow/write_mode_sdc.tcl $(HANDOFF_DIR)/spef/cle_top_ss.spef | handoff-inputs
+$(HANDOFF_DIR)/sdc/cle_top_%.sdc: $(call content,constraints/cle_top_%.sdc flow/write_mode_sdc.tcl \
+    $(HANDOFF_DIR)/spef/cle_top_ss.spef) | handoff-inputs
 	mkdir -p $(@D)
-	VIEW_LIBS="$(call top_view_libs,ss)" VIEW_SPEF=$(HANDOFF_DIR)/spef/cle_top_ss.spef VIEW_MODE_SDC=$(abspath $<) \
+	VIEW_LIBS="$(call top_view_libs,ss)" VIEW_SPEF=$(HANDOFF_DIR)/spef/cle_top_ss.spef VIEW_MODE_SDC=$(abspath constraints/cle_top_$*.sdc) \
 	VIEW_SDC_OUT=$@ $(top_view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/write_mode_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # PLL views
-$(HANDOFF_DIR)/pll/%: views/% | handoff-inputs
+$(HANDOFF_DIR)/pll/%: $(call content,views/%) | handoff-inputs
 	mkdir -p $(@D)
-	cp $< $@
+	cp views/$* $@
 
 # Manifest of every file, with its size in bytes and its SHA-256
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
+$(HANDOFF_DIR)/MANIFEST: $(call content,$(HANDOFF_FILES))
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
 	  echo "$$(sha256sum < $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; \
 	done > $(HANDOFF_WORK)/manifest

@@ -51,13 +51,14 @@ SCAN_CAPTURE_FLOPS = \
 scan_trace = $(PYTHON) tests/scan/scan_chains.py $$(sed 's/^/--cells /' $(CELL_LIST)) \
   $(addprefix --cells ,$(KIT_MEMORIES) $(PLL_STUB))
 
-$(SCAN_BUILD)/cle_part.chains: $(PART_NETLIST) $(PART_STITCH_LOG) tests/scan/scan_chains.py $(CELL_LIST)
+# The stitch logs hold run times, so a placement run again always retraces the chains.
+$(SCAN_BUILD)/cle_part.chains: $(call content,$(PART_NETLIST) $(PART_STITCH_LOG) tests/scan/scan_chains.py $(CELL_LIST))
 	mkdir -p $(@D)
 	$(scan_trace) --top cle_part --netlist $(PART_NETLIST) --chains 4 \
 	  --stitch-log cle_part=$(PART_STITCH_LOG) --out $@ --report $(@:.chains=.report)
 
-$(SCAN_BUILD)/cle_top.chains: $(TOP_NETLIST) $(PART_NETLIST) $(TOP_STITCH_LOG) $(PART_STITCH_LOG) \
-    tests/scan/scan_chains.py $(CELL_LIST)
+$(SCAN_BUILD)/cle_top.chains: $(call content,$(TOP_NETLIST) $(PART_NETLIST) $(TOP_STITCH_LOG) $(PART_STITCH_LOG) \
+    tests/scan/scan_chains.py $(CELL_LIST))
 	mkdir -p $(@D)
 	$(scan_trace) --top cle_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) --chains 20 \
 	  --stitch-log cle_top=$(TOP_STITCH_LOG) --stitch-log cle_part=$(PART_STITCH_LOG) \

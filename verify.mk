@@ -40,13 +40,13 @@ equiv-top: $(EQ_TOP_NETLIST)
 	  $(call corner_libs,SS) $(SRAM_LIBS),--blackbox cle_part --blackbox cle_pll -I rtl,\
 	  $(RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(EQ_TOP_HINTS))
 
-$(EQ_BUILD)/cle_part/cle_part.layout.v: $(EQ_PART_DB) scripts/write_netlist.tcl
+$(EQ_BUILD)/cle_part/cle_part.layout.v: $(call content,$(EQ_PART_DB) scripts/write_netlist.tcl)
 	mkdir -p $(@D)
-	$(call eq_netlist,$<,$@)
+	$(call eq_netlist,$(EQ_PART_DB),$@)
 
-$(EQ_BUILD)/cle_top/cle_top.layout.v: $(EQ_TOP_DB) scripts/write_netlist.tcl
+$(EQ_BUILD)/cle_top/cle_top.layout.v: $(call content,$(EQ_TOP_DB) scripts/write_netlist.tcl)
 	mkdir -p $(@D)
-	$(call eq_netlist,$<,$@)
+	$(call eq_netlist,$(EQ_TOP_DB),$@)
 
 # Early sign-off of the constraints and taps on the placed layouts
 EARLY_PART_DEF ?= $(PART_RESULTS)/3_place.def
