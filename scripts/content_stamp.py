@@ -8,6 +8,8 @@ import sys
 import tempfile
 
 GDS_DATED_RECORDS = (0x01, 0x05)
+UMASK = os.umask(0)
+os.umask(UMASK)
 
 
 def write_atomic(path, text):
@@ -16,6 +18,7 @@ def write_atomic(path, text):
     handle, temporary = tempfile.mkstemp(dir=folder, prefix='.' + os.path.basename(path))
     with os.fdopen(handle, 'w') as stream:
         stream.write(text)
+    os.chmod(temporary, 0o666 & ~UMASK)
     os.replace(temporary, path)
 
 
