@@ -97,7 +97,7 @@ def main():
             print(f'content: new stamp for {args.file}, dated as the file')
         elif old is None:
             os.utime(args.stamp, (0, 0))
-            print(f'content: new stamp for {args.file}, dated 1970 so that targets already made from it stand')
+            print(f'content: new stamp for {args.file}, dated 1970')
         else:
             print(f'content: {args.file} changed')
     write_atomic(seen_path, seen + '\n')
