@@ -22,7 +22,8 @@ FLOW_BUILD := $(abspath $(BUILD))/flow
 #   $(PART_DIR)/synth/cle_part.v: $(call content,$(RTL_FILES) $(SYNTH_SCRIPT))
 # Name a source by its path in the checkout and a built file by the absolute
 # path that its rule makes, since the stamp of a built file makes that file
-# first. Each stamp holds the file's SHA-256 and is dated when the content last
+# first. The recipe must name its inputs itself, as $< and $^ give the stamps.
+# Each stamp holds the file's SHA-256 and is dated when the content last
 # changed. It lies under $(BUILD)/stamps at src/ and the path in the checkout,
 # at build/ and the path in the build folder, or at root/ and the absolute path.
 # GDS is hashed with its record dates zeroed. A new stamp of a built file takes
