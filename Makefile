@@ -26,9 +26,10 @@ FLOW_BUILD := $(abspath $(BUILD))/flow
 # Each stamp holds the file's SHA-256 and is dated when the content last
 # changed. It lies under $(BUILD)/stamps at src/ and the path in the checkout,
 # at build/ and the path in the build folder, or at root/ and the absolute path.
-# GDS is hashed with its record dates zeroed. A new stamp of a built file takes
-# the file's date, and a new stamp of a source is dated 1970, so that a build
-# folder without stamps reruns nothing for a fresh checkout.
+# GDS is hashed with its record dates zeroed. A new stamp takes the file's date,
+# or for a committed source that the checkout holds unchanged the date of its
+# last commit, so that a build folder without stamps reruns nothing for a fresh
+# checkout of the sources it was built from.
 BUILD_DIR := $(abspath $(BUILD))
 STAMPS := $(BUILD)/stamps
 content = $(foreach file,$(abspath $(1)),$(STAMPS)/$(call content_name,$(file)).sha)

@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import mmap
 import os
+import subprocess
 import sys
 import tempfile
 
@@ -63,6 +64,20 @@ def file_digest(path):
             return hashlib.sha256(data).hexdigest()
 
 
+def commit_time(path):
+    # Time of the last commit of a tracked file that the checkout holds unchanged
+    try:
+        status = subprocess.run(['git', 'status', '--porcelain', '--', path],
+                                capture_output=True, text=True, check=True).stdout
+        stamp = subprocess.run(['git', 'log', '-1', '--format=%ct', '--', path],
+                               capture_output=True, text=True, check=True).stdout
+    except (OSError, subprocess.CalledProcessError):
+        return None
+    if status.strip() or not stamp.strip():
+        return None
+    return int(stamp) * 10**9
+
+
 def seconds(nanoseconds):
     # Write times as stat -c %.9Y does, which the Makefile compares first
     return f'{nanoseconds // 10**9}.{nanoseconds % 10**9:09d}'
@@ -89,15 +104,19 @@ def main():
         return 0
 
     # Rewrite the stamp only for new content, so that its date marks the change
+    # A new stamp is dated as the file, or at the last commit of a source that
+    # the checkout holds unchanged, since a checkout dates every file anew.
     new = file_digest(args.file)
     if old != new:
         write_atomic(args.stamp, new + '\n')
-        if old is None and args.built:
-            os.utime(args.stamp, ns=(status.st_atime_ns, status.st_mtime_ns))
-            print(f'content: new stamp for {args.file}, dated as the file')
-        elif old is None:
-            os.utime(args.stamp, (0, 0))
-            print(f'content: new stamp for {args.file}, dated 1970')
+        if old is None:
+            committed = None if args.built else commit_time(args.file)
+            if committed is not None and committed < status.st_mtime_ns:
+                os.utime(args.stamp, ns=(committed, committed))
+                print(f'content: new stamp for {args.file}, dated at its last commit')
+            else:
+                os.utime(args.stamp, ns=(status.st_mtime_ns, status.st_mtime_ns))
+                print(f'content: new stamp for {args.file}, dated as the file')
         else:
             print(f'content: {args.file} changed')
     write_atomic(seen_path, seen + '\n')
