@@ -16,6 +16,63 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_BUILD := $(abspath $(BUILD))/flow
 
+# Content stamps
+# A rule lists $(call content,FILES) in place of FILES to be remade when their
+# content changes, whatever their dates:
+#   $(PART_DIR)/synth/cle_part.v: $(call content,$(RTL_FILES) $(SYNTH_SCRIPT))
+# Name a source by its path in the checkout and a built file by the absolute
+# path that its rule makes, since the stamp of a built file makes that file
+# first. The recipe must name its inputs itself, as $< and $^ give the stamps.
+# Each stamp holds the file's SHA-256 and is dated when the content last
+# changed. It lies under $(BUILD)/stamps at src/ and the path in the checkout,
+# at build/ and the path in the build folder, or at root/ and the absolute path.
+# GDS is hashed with its record dates zeroed. A new stamp takes the file's date,
+# or for a committed source that the checkout holds unchanged the date of its
+# last commit, so that a build folder without stamps reruns nothing for a fresh
+# checkout of the sources it was built from.
+BUILD_DIR := $(abspath $(BUILD))
+STAMPS := $(BUILD)/stamps
+content = $(foreach file,$(abspath $(1)),$(STAMPS)/$(call content_name,$(file)).sha)
+content_name = $(if $(filter $(BUILD_DIR)/%,$(1)),build/$(patsubst $(BUILD_DIR)/%,%,$(1)),$(if \
+  $(filter $(CURDIR)/%,$(1)),src/$(patsubst $(CURDIR)/%,%,$(1)),root$(1)))
+
+# Check every stamp on every run
+# The recipes start with + so that make -n and make -q run them too and then read
+# the stamps' dates, which move only on a change. Under make -n a built file that
+# would be remade is compared as it stands, so the stages after it show only a
+# note. A .seen file beside each stamp holds the size, times and inode that the
+# file had when last hashed, and the file is read again only when they differ.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+content_check = $(call content_say,$(shell [ -e $(2) ] && [ "$$(stat -L -c '%s %.9Y %.9Z %i' $(1))" = \
+  "$$(cat $(basename $(2)).seen)" ] || $(PYTHON) scripts/content_stamp.py $(3) $(1) $(2)),$(.SHELLSTATUS),$(1))
+content_say = $(if $(filter 0,$(2)),$(if $(1),$(info $(1))),$(error content: cannot stamp $(3)))
+
+# Keep every file that a stamp names
+# Such a file is named in no rule of its own, so make would take it for an
+# intermediate file and delete it after the run.
+$(if $(filter notintermediate,$(.FEATURES)),,$(error content stamps need GNU make 4.4 or later))
+.NOTINTERMEDIATE:
+.PRECIOUS: $(STAMPS)/src/%.sha $(STAMPS)/build/%.sha $(STAMPS)/root/%.sha $(STAMPS)/build/%.seen
+.PHONY: FORCE
+
+$(STAMPS)/build/%.sha: $(BUILD_DIR)/% FORCE | $(STAMPS)/build/%.seen
+	+@$(if $(and $(DRY_RUN),$(if $(wildcard $<),,missing)),$(info content: $< is made above),\
+	  $(call content_check,$<,$@,--built))
+
+# Note a built file that make -n would remake, which make sees as newer than its .seen
+$(STAMPS)/build/%.seen: $(BUILD_DIR)/%
+	+@$(if $(DRY_RUN),$(if $(shell [ -e $@ ] && [ ! $< -nt $@ ] && echo remade),\
+	  $(info content: $< is remade above, and the stages after it follow only if its content changes)))
+
+$(STAMPS)/root/%.sha: /% FORCE
+	+@$(call content_check,$<,$@)
+
+$(STAMPS)/src/%.sha: % FORCE
+	+@$(call content_check,$<,$@)
+
+$(STAMPS)/src/%.sha: FORCE
+	@echo "content: $* is missing"; exit 1
+
 # Standard cells of one corner (SS, TT or FF), in all three thresholds
 corner_libs = $(foreach vt,R L SL,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -66,7 +123,7 @@ LANES ?= 2
 synth-part: $(PART_DIR)/synth/cle_part.v
 synth-top: $(TOP_DIR)/synth/cle_top.v
 
-$(PART_DIR)/synth/cle_part.v: $(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT)
+$(PART_DIR)/synth/cle_part.v: $(call content,$(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT))
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_part SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" SYNTH_MACRO_LIB_FILES="$(LIB_DIR)/fakeram_256x128.lib" \
@@ -76,7 +133,7 @@ $(PART_DIR)/synth/cle_part.v: $(RTL_FILES) $(PART_SDC) $(SYNTH_SCRIPT)
 	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # The partition is a black box here; its placed view gives the arcs when it exists.
-$(TOP_DIR)/synth/cle_top.v: $(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib
+$(TOP_DIR)/synth/cle_top.v: $(call content,$(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib)
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
@@ -117,20 +174,22 @@ endef
 place-part: $(PART_RESULTS)/3_place.def
 place-top: $(TOP_RESULTS)/3_place.def
 
-$(PART_RESULTS)/3_place.def: $(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_part/config.mk \
-    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
-	$(call orfs_place,$<,$(PART_RESULTS),$(PART_SDC),$(ORFS_PART))
+$(PART_RESULTS)/3_place.def: $(call content,$(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_part/config.mk \
+    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl)
+	$(call orfs_place,$(PART_DIR)/synth/cle_part.v,$(PART_RESULTS),$(PART_SDC),$(ORFS_PART))
 
-$(TOP_RESULTS)/3_place.def: $(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
+$(TOP_RESULTS)/3_place.def: $(call content,$(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
     flow/floorplan_top.tcl flow/pdn_top.tcl flow/post_pdn_top.tcl flow/pdn_part_feed.tcl flow/bumps_top.tcl \
     flow/scan_swap.tcl flow/scan_stitch.tcl \
-    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LEF)
-	$(call orfs_place,$<,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
+    $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LEF))
+	$(call orfs_place,$(TOP_DIR)/synth/cle_top.v,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
 
 # Layout after placement, one make call a stage
 # Each call marks the stage's inputs as old (-o), so that it starts from the
 # saved database of the stage before, and removes the outputs of the stages
-# after it, which would otherwise count as new.
+# after it, which would otherwise count as new. A stage that runs again thus
+# reruns every stage after it even if its database comes out the same, and the
+# stamps of the databases spare the later stages only a touch or a copy.
 # $(call orfs_stage,MAKE,RESULTS,INPUTS,TARGET,STALE)
 define orfs_stage
 	rm -f $(addprefix $(2)/,$(5))
@@ -148,16 +207,17 @@ grt-part: $(PART_RESULTS)/5_1_grt.odb
 route-part: $(PART_RESULTS)/5_route.odb
 gds-part: $(PART_RESULTS)/6_final.gds
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.def flow/cle_part/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+$(PART_RESULTS)/4_cts.odb: $(call content,$(PART_RESULTS)/3_place.def flow/cle_part/route.mk flow/cts_prepare.tcl \
+    flow/cts_repair.tcl)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc,cts,$(CTS_OUT) $(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
+$(PART_RESULTS)/5_1_grt.odb: $(call content,$(PART_RESULTS)/4_cts.odb)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) flow/held_ports.tcl $(PART_SHIFT_SDC)
+$(PART_RESULTS)/5_route.odb: $(call content,$(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR) flow/held_ports.tcl $(PART_SHIFT_SDC))
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
 
-$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/6_final.gds: $(call content,$(PART_RESULTS)/5_route.odb)
 	$(call orfs_stage,$(ORFS_PART),$(PART_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,finish,$(FINISH_OUT))
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
@@ -165,10 +225,11 @@ grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.def flow/cle_top/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.def flow/cle_top/route.mk flow/cts_prepare.tcl \
+    flow/cts_repair.tcl)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc,cts,$(CTS_OUT) $(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc,grt,$(GRT_OUT) $(ROUTE_OUT) $(FINISH_OUT))
 
 # The top's routed repair runs as a timing ECO on the routed database, in a
@@ -182,17 +243,19 @@ TOP_ECO = CORNERS="slow fast" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=10 ROUTE_SLEW_AIM=160 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   FLOW_DIR=$(abspath flow)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) flow/held_ports.tcl \
-    $(TOP_SHIFT_SDC)
+$(TOP_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) \
+    flow/held_ports.tcl $(TOP_SHIFT_SDC))
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,$(ROUTE_OUT) $(FINISH_OUT))
 	$(TOP_ECO) $(PNR_CMD) -threads $(NUM_CORES) flow/route_eco.tcl 2>&1 | tee $(TOP_DIR)/logs/asap7/cle_top/base/5_4_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(call content,$(TOP_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds)
 	$(call orfs_stage,$(ORFS_TOP),$(TOP_RESULTS),3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc,finish,$(FINISH_OUT))
 
 # Partition views from the routed database, one corner a session
+# The GDS stands for the finished layout. Its stamp ignores the record dates, so
+# a GDS written again from the same layout remakes neither the views nor the top.
 # Views are written without the ports' driving cells, which the top supplies itself.
 PART_VIEWS_SDC := $(firstword $(wildcard constraints/cle_part_views.sdc) $(PART_VIEWS)/cle_part.views.sdc)
 PART_VIEW_INPUTS := $(PART_RESULTS)/6_final.gds $(PART_VIEWS_SDC) flow/views_part.tcl
@@ -200,17 +263,17 @@ view_session = VIEW_DB=$(PART_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(PART_VIE
   VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR)
 views-part: $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_tt.lib $(PART_VIEWS)/cle_part_ff.lib
 
-$(PART_VIEWS)/cle_part.views.sdc: $(PART_SDC)
+$(PART_VIEWS)/cle_part.views.sdc: $(call content,$(PART_SDC))
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	grep -v '^[[:space:]]*set_driving_cell' $(PART_SDC) > $@
 
-$(PART_VIEWS)/cle_part_%.lib: $(PART_VIEW_INPUTS)
+$(PART_VIEWS)/cle_part_%.lib: $(call content,$(PART_VIEW_INPUTS))
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z)) $(LIB_DIR)/fakeram_256x128.lib" \
 	VIEW_LEF="" $(view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/views_part.tcl 2>&1 | tee $(PART_VIEWS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PART_VIEWS)/cle_part.lef: $(PART_VIEW_INPUTS)
+$(PART_VIEWS)/cle_part.lef: $(call content,$(PART_VIEW_INPUTS))
 	mkdir -p $(@D)
 	VIEW_CORNER="" VIEW_LIBS="$(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib" \
 	VIEW_LEF=$@ $(view_session) \
@@ -229,26 +292,26 @@ floorplan-check: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 # Pictures of the placed levels, reduced to a few colours for runs/
 pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png runs/cle_top_route.png
 
-runs/%_place.png: $(FLOW_BUILD)/%_place.png
-	magick $< -resize 640x640 -colors 32 -strip $@
+runs/%_place.png: $(call content,$(FLOW_BUILD)/%_place.png)
+	magick $(FLOW_BUILD)/$*_place.png -resize 640x640 -colors 32 -strip $@
 
-runs/%_route.png: $(FLOW_BUILD)/%_route.png
-	magick $< -resize 640x640 -colors 32 -strip $@
+runs/%_route.png: $(call content,$(FLOW_BUILD)/%_route.png)
+	magick $(FLOW_BUILD)/$*_route.png -resize 640x640 -colors 32 -strip $@
 
-$(FLOW_BUILD)/cle_part_place.png: $(PART_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+$(FLOW_BUILD)/cle_part_place.png: $(call content,$(PART_RESULTS)/3_place.def)
+	PICTURE_DEF=$(PART_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-$(FLOW_BUILD)/cle_part_route.png: $(PART_RESULTS)/6_final.gds
+$(FLOW_BUILD)/cle_part_route.png: $(call content,$(PART_RESULTS)/6_final.gds)
 	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-$(FLOW_BUILD)/cle_top_place.png: $(TOP_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
+$(FLOW_BUILD)/cle_top_place.png: $(call content,$(TOP_RESULTS)/3_place.def)
+	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-$(FLOW_BUILD)/cle_top_route.png: $(TOP_RESULTS)/6_final.gds
+$(FLOW_BUILD)/cle_top_route.png: $(call content,$(TOP_RESULTS)/6_final.gds)
 	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
