@@ -17,7 +17,7 @@ ECO_PATCHED_FILES = $(shell cat eco/*.patch 2>/dev/null | sed -n 's|^+++ b/\([^[
 # Patched copy of the checkout
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_PATCHED_FILES)
+$(ECO_SRC)/.patched: $(call content,$(ECO_PATCHES) $(wildcard $(ECO_PATCHED_FILES)))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
@@ -25,21 +25,29 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_PATCHED_FILES)
 	  echo "eco: applying $$patch"; \
 	  patch -p1 --batch --forward -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	touch $@
+	cat $(ECO_PATCHES) | sha256sum > $@
 
 # Synthesis of the patched top, as the released top was synthesized
+# It follows the patched RTL's content alone, so that a change of the bench's
+# patch leaves it as it is.
 ECO_RTL_FILES = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
+
+$(ECO_RTL_FILES): $(ECO_SRC)/.patched
+	test -e $@
 
 synth-eco: $(ECO_SYNTH_DIR)/cle_top.v
 
-$(ECO_SYNTH_DIR)/cle_top.v: $(ECO_SRC)/.patched $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib
+ECO_SYNTH_SDC := constraints/cle_top_eco_synth.sdc
+
+$(ECO_SYNTH_DIR)/cle_top.v: $(call content,$(ECO_RTL_FILES) $(ECO_SYNTH_SDC) $(TOP_SDC) $(SYNTH_SCRIPT) \
+    $(PART_VIEWS)/cle_part_ss.lib)
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
 	SYNTH_MACRO_LIB_FILES="$(SRAM_LIBS) $(call pll_lib,ss) $(PART_VIEWS)/cle_part_ss.lib" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE_DIRS="$(ECO_SRC)/rtl" SYNTH_PARAMETERS="" \
-	SYNTH_BLACKBOXES="cle_part cle_pll" SYNTH_SOURCES="$(ECO_RTL_FILES) $(PLL_STUB)" SDC_FILE=$(TOP_SDC) \
-	SYNTH_SDC_DIRS=$(SDC_HELPERS) SYNTH_KEEP_CELLS="*clock_mux.u_* *u_icg*" \
+	SYNTH_BLACKBOXES="cle_part cle_pll" SYNTH_SOURCES="$(ECO_RTL_FILES) $(PLL_STUB)" SDC_FILE=$(ECO_SYNTH_SDC) \
+	SYNTH_SDC_DIRS="$(SDC_HELPERS) constraints" SYNTH_KEEP_CELLS="*clock_mux.u_* *u_icg*" \
 	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # The plan: cones of the inputs that the patch changes, and the new flops
@@ -49,32 +57,33 @@ ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 
 eco-plan: $(ECO_BUILD)/plan.tcl
 
-$(ECO_BUILD)/plan.tcl: $(ECO_SYNTH_DIR)/cle_top.v $(TOP_DIR)/synth/cle_top.v scripts/eco_plan.py
+$(ECO_BUILD)/plan.tcl: $(call content,$(ECO_SYNTH_DIR)/cle_top.v $(TOP_DIR)/synth/cle_top.v scripts/eco_plan.py)
 	mkdir -p $(@D)
-	$(PYTHON) scripts/eco_plan.py --released $(TOP_DIR)/synth/cle_top.v --patched $< \
+	$(PYTHON) scripts/eco_plan.py --released $(TOP_DIR)/synth/cle_top.v --patched $(ECO_SYNTH_DIR)/cle_top.v \
 	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(call corner_libs,SS)) --work $(ECO_BUILD)/sweep \
 	  --out $@ 2>&1 | tee $(ECO_BUILD)/plan.log; test $${PIPESTATUS[0]} -eq 0
 
 # Stages on the released routed top, a database saved after each
 ECO_ENV = ECO_PLAN=$(ECO_BUILD)/plan.tcl SCAN_CHAIN_MAP="$(shell sed -n 's/^export SCAN_CHAIN_MAP = //p' flow/cle_top/config.mk)" \
-  ECO_FILL_WINDOW=8 ECO_MAX_DISPLACEMENT="40 20" ECO_LAYER_ADJUSTMENT=0.25 ECO_REPORTS=$(ECO_REPORTS) \
+  ECO_FILL_WINDOW=15 ECO_PADDING=4 ECO_MAX_DISPLACEMENT="40 20" ECO_LAYER_ADJUSTMENT=0.25 ECO_REPORTS=$(ECO_REPORTS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
 # The edit and the incremental routing share one session, so that global
 # routing sees every change.
 eco-edit: $(ECO_RESULTS)/5_2_route.odb
 
-$(ECO_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/plan.tcl flow/eco_edit.tcl
+# The released GDS's content stands for the released database written with it.
+$(ECO_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/6_final.gds $(ECO_BUILD)/plan.tcl flow/eco_edit.tcl)
 	mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$(ECO_RESULTS)/5_1_edit.odb ECO_ROUTE_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_edit.tcl 2>&1 \
+	$(ECO_ENV) ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_RESULTS)/5_1_edit.odb ECO_ROUTE_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_edit.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/5_1_edit.log; test $${PIPESTATUS[0]} -eq 0
 
 # Repair of what the change touched, and fill, on the flow's routed repair
 eco-repair: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_route.odb flow/eco_repair.tcl $(PNR_ROUTE_REPAIR) flow/held_ports.tcl \
-    $(TOP_SHIFT_SDC)
-	$(TOP_ECO) $(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_repair.tcl 2>&1 \
+$(ECO_RESULTS)/5_route.odb: $(call content,$(ECO_RESULTS)/5_2_route.odb flow/eco_repair.tcl $(PNR_ROUTE_REPAIR) \
+    flow/held_ports.tcl $(TOP_SHIFT_SDC))
+	$(TOP_ECO) $(ECO_ENV) ECO_DB_IN=$(ECO_RESULTS)/5_2_route.odb ECO_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_repair.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/5_3_repair.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
@@ -83,7 +92,7 @@ ORFS_ECO = $(ORFS_TOP) FLOW_VARIANT=$(ECO_NAME)
 
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(call content,$(ECO_RESULTS)/5_route.odb flow/final_report_top.tcl $(PART_RESULTS)/6_final.gds)
 	rm -f $(addprefix $(ECO_RESULTS)/,$(FINISH_OUT))
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
@@ -93,8 +102,8 @@ eco: $(ECO_RESULTS)/6_final.gds
 # Design description of the patched copy, for the ECO's sign-off
 eco-design: $(ECO_BUILD)/cle_top.json
 
-$(ECO_BUILD)/cle_top.json: designs/cle_top.json $(ECO_SRC)/.patched scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py --design $< --copy $(BUILD)/$(ECO_NAME)/src --patched $(ECO_PATCHED_FILES) --out $@
+$(ECO_BUILD)/cle_top.json: $(call content,designs/cle_top.json $(ECO_SRC)/.patched scripts/eco_design.py)
+	$(PYTHON) scripts/eco_design.py --design designs/cle_top.json --copy $(BUILD)/$(ECO_NAME)/src --patched $(ECO_PATCHED_FILES) --out $@
 
 # Equivalence of the ECO's routed netlist with the patched RTL
 EQ_ECO_DB ?= $(call last_database,$(ECO_RESULTS))
@@ -106,9 +115,9 @@ equiv-eco: $(EQ_ECO_NETLIST)
 	  $(call corner_libs,SS) $(SRAM_LIBS),--blackbox cle_part --blackbox cle_pll -I $(ECO_SRC)/rtl,\
 	  $(ECO_RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(wildcard $(ECO_SYNTH_DIR)/stages))
 
-$(EQ_ECO_NETLIST): $(EQ_ECO_DB) scripts/write_netlist.tcl
+$(EQ_ECO_NETLIST): $(call content,$(EQ_ECO_DB) scripts/write_netlist.tcl)
 	mkdir -p $(@D)
-	$(call eq_netlist,$<,$@)
+	$(call eq_netlist,$(EQ_ECO_DB),$@)
 
 # Sign-off of the ECO's top, into sign-off's own folder for it
 .PHONY: signoff-eco function-eco
@@ -132,3 +141,8 @@ ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks/$(ECO_NAME) CHECKS_BUILD=$(abspath $
 $(addprefix eco-,$(ECO_CHECKS)): eco-%:
 	mkdir -p $(BUILD)/checks/$(ECO_NAME)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $*
+
+# The patched unit benches of the shell, in the copy
+.PHONY: eco-unit-shell
+eco-unit-shell: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && $(PYTHON) tests/unit/shell/run_tests.py --build $(ECO_BUILD)/unit/shell

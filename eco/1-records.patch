@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ddabdd7..bb956a5 100644
+index ddabdd7..0a03db3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -344,8 +344,8 @@ Registers
@@ -26,7 +26,7 @@ index ddabdd7..bb956a5 100644
     * - 0x0020 + h
       - HYP_h, h = 0..7
       - RW, BUSY while running
-@@ -408,6 +414,52 @@ DOWN when the core could not take the row at that moment.
+@@ -408,6 +414,58 @@ DOWN when the core could not take the row at that moment.
  An occasion is running (STATUS.BUSY) from its first accepted beat until its
  last result beat has left the results FIFO, or until it is aborted.
  
@@ -36,11 +36,11 @@ index ddabdd7..bb956a5 100644
 +RECORDS counts the records whose last beat (tlast = 1) has been accepted on
 +m_axis, that is, sampled with m_axis_tvalid, m_axis_tready and
 +m_axis_aresetn high. Each such beat flips a toggle in the m_axis_aclk
-+domain, which reaches clk_core through a two-flop synchronizer. RECORDS then
-+increments 4 clk_core cycles after the first clk_core edge that follows the
-+accepting m_axis_aclk edge, or 5 cycles when the synchronizer's first stage
-+resolves late. Records are at least 2,048 beats long, so every toggle is
-+seen on its own. A read that the core serves in the cycle in which RECORDS
++domain, which reaches clk_core through a two-flop synchronizer. Count the
++clk_core edges from the first one after the accepting m_axis_aclk edge:
++RECORDS holds the new count from the fourth of them, or from the fifth when
++the synchronizer's first stage resolves late. Records are at least 2,048
++beats long, so every toggle is seen on its own. A read that the core serves in the cycle in which RECORDS
 +changes returns the value before the change, and a later read returns the
 +new value. The count wraps from 65,535 to 0, so you can read it at any
 +interval shorter than 65,536 records and take differences modulo 2^16.
@@ -66,11 +66,17 @@ index ddabdd7..bb956a5 100644
 +   * - m_axis_aresetn
 +     - Keeps its value. The record being sent is cut short and not counted,
 +       and STATUS.RESULT_LOST is set. A record whose last beat was accepted
-+       before m_axis_aresetn fell is counted. A last beat accepted during
-+       the results FIFO's hand-over is not counted, but none can be, since
-+       m_axis_tvalid is low from the reset until the hand-over ends
++       before m_axis_aresetn fell is counted, and RESULT_LOST stays clear.
++       That holds while clk_core is the PLL's 1,413.12 MHz: with a clk_core
++       period longer than about two m_axis_aclk periods, such a record can
++       be dropped. A last beat accepted during the results FIFO's hand-over
++       is not counted, but none can be, since m_axis_tvalid is low from the
++       reset until the hand-over ends
 +   * - ring_rst_n
 +     - Keeps its value. A read that the node had started may be lost
++
++A write to RECORDS gives ERROR whether or not the core is up, since the
++node answers it without the core.
 +
 +Software tells this design from one without RECORDS by VERSION bits 15:8,
 +which read 2 here and 1 in the earlier design. Address 0x0014 gives ERROR

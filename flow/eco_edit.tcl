@@ -365,7 +365,11 @@ foreach inst $new_cells {
   $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
   $inst setPlacementStatus PLACED
 }
+# Leave room beside each new cell, so that the repair can size it up in place
+set new_cell_list [get_cells [lmap inst $new_cells {$inst getName}]]
+set_placement_padding -instances $new_cell_list -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+set_placement_padding -instances $new_cell_list -left 0 -right 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $released_status $name]} {

@@ -29,9 +29,9 @@ def main():
     design["bench"]["files"] = [place(path) for path in design["bench"]["files"]]
     design["spec"] = place(design["spec"])
     design["model"] = place(design["model"])
-    missing = patched - set(moved) - {"doc/interface.rst", "tb/README.rst"}
+    missing = patched - set(moved)
     for path in sorted(missing):
-        if path.endswith((".v", ".sv")):
+        if path.endswith((".v", ".sv")) and path.split("/")[0] in ("rtl", "tb"):
             raise SystemExit(f"eco_design: {path} is patched but not in the design's file lists")
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
