@@ -68,22 +68,29 @@ ECO_ENV = ECO_PLAN=$(ECO_BUILD)/plan.tcl SCAN_CHAIN_MAP="$(shell sed -n 's/^expo
   ECO_FILL_WINDOW=15 ECO_PADDING=4 ECO_MAX_DISPLACEMENT="40 20" ECO_LAYER_ADJUSTMENT=0.25 ECO_REPORTS=$(ECO_REPORTS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
+# The stages' settings are in this file, so each stage follows its content too.
 # The edit and the incremental routing share one session, so that global
 # routing sees every change.
 eco-edit: $(ECO_RESULTS)/5_2_route.odb
 
 # The released GDS's content stands for the released database written with it.
-$(ECO_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/6_final.gds $(ECO_BUILD)/plan.tcl flow/eco_edit.tcl)
+$(ECO_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/6_final.gds $(ECO_BUILD)/plan.tcl flow/eco_edit.tcl eco.mk)
 	mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
 	$(ECO_ENV) ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_RESULTS)/5_1_edit.odb ECO_ROUTE_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_edit.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/5_1_edit.log; test $${PIPESTATUS[0]} -eq 0
 
 # Repair of what the change touched, and fill, on the flow's routed repair
+# Its margins are the released top's sign-off slack, 25.4 ps setup at SS and
+# 11.8 ps hold at FF, with a few picoseconds over, so that the ECO's paths,
+# and the released paths whose nets it loads, keep the release's margins.
+ECO_SETUP_MARGIN ?= 30
+ECO_HOLD_MARGIN ?= 15
 eco-repair: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(call content,$(ECO_RESULTS)/5_2_route.odb flow/eco_repair.tcl $(PNR_ROUTE_REPAIR) \
-    flow/held_ports.tcl $(TOP_SHIFT_SDC))
-	$(TOP_ECO) $(ECO_ENV) ECO_DB_IN=$(ECO_RESULTS)/5_2_route.odb ECO_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_repair.tcl 2>&1 \
+    flow/held_ports.tcl $(TOP_SHIFT_SDC) eco.mk)
+	$(TOP_ECO) $(ECO_ENV) ROUTE_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_DB_IN=$(ECO_RESULTS)/5_2_route.odb ECO_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_repair.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/5_3_repair.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
@@ -146,3 +153,29 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%:
 .PHONY: eco-unit-shell
 eco-unit-shell: $(ECO_SRC)/.patched
 	cd $(ECO_SRC) && $(PYTHON) tests/unit/shell/run_tests.py --build $(ECO_BUILD)/unit/shell
+
+# The ECO keeps the released top's abstract: its LEF, pins and obstructions
+# included, must equal one written from the released top
+HANDOFF_RELEASED := $(abspath $(BUILD))/handoff-released
+
+.PHONY: handoff-compare
+handoff-compare:
+	rm -rf $(HANDOFF_RELEASED)
+	$(MAKE) --no-print-directory HANDOFF_TOP=$(TOP_RESULTS) HANDOFF_DIR=$(HANDOFF_RELEASED) \
+	  HANDOFF_WORK=$(HANDOFF_RELEASED)/work $(HANDOFF_RELEASED)/lef/cle_top.lef
+	diff <(grep -v '^#' $(HANDOFF_RELEASED)/lef/cle_top.lef) <(grep -v '^#' $(HANDOFF_DIR)/lef/cle_top.lef) \
+	  > $(HANDOFF_RELEASED)/lef.diff || { head -20 $(HANDOFF_RELEASED)/lef.diff; \
+	  echo "handoff: the ECO's LEF differs from the released top's"; exit 1; }
+	@echo "handoff: the ECO's LEF equals the released top's ($$(grep -c '^  PIN\|^PIN' $(HANDOFF_DIR)/lef/cle_top.lef) pins)"
+
+# Picture of the ECO's top with its own gates and flops marked
+ECO_MARKED := eco1_* u_regs.records* u_egress.record_sent* u_egress.core_record_seen* u_egress.m_record_toggle* \
+  u_egress.u_core_record_sync.*
+
+runs/cle_top_eco1_route.png: $(call content,$(FLOW_BUILD)/cle_top_eco1_route.png)
+	magick $(FLOW_BUILD)/cle_top_eco1_route.png -resize 640x640 -colors 32 -strip $@
+
+$(FLOW_BUILD)/cle_top_eco1_route.png: $(call content,$(ECO_RESULTS)/6_final.gds flow/picture.tcl)
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 PICTURE_HIGHLIGHT="$(ECO_MARKED)" \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl

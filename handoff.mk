@@ -16,9 +16,13 @@ HANDOFF_NOTCH := 353.2 202.4 588.8 368
 HANDOFF_PLL_KEEPOUT := 353.2 0 413.2 60.032
 HANDOFF_KEEPOUT_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
+# The routed top that is handed over: the ECO's, whose pins and outline are the
+# released top's. HANDOFF_TOP=$(TOP_RESULTS) hands over the released top instead.
+HANDOFF_TOP ?= $(ECO_RESULTS)
+
 # Inputs from the flow
 # They are named in no rule, so that the hand-off never starts the flow again. Each one must exist.
-HANDOFF_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+HANDOFF_INPUTS := $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v \
   $(PART_RESULTS)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/cle_part_$(corner).lib \
   $(PART_VIEWS)/cle_part_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),constraints/cle_top_$(mode).sdc) \
   $(SDC_HELPERS)/sdc.tcl $(addprefix views/,$(HANDOFF_PLL_VIEWS)) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -31,7 +35,7 @@ HANDOFF_FILES := $(HANDOFF_DIR)/gds/cle_top.gds $(HANDOFF_DIR)/lef/cle_top.lef \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/cle_top_$(mode).sdc $(HANDOFF_DIR)/sdc/source/cle_top_$(mode).sdc) \
   $(addprefix $(HANDOFF_DIR)/pll/,$(HANDOFF_PLL_VIEWS))
 
-top_view_session = VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+top_view_session = VIEW_DB=$(HANDOFF_TOP)/6_final.odb VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   PLATFORM_DIR=$(PLATFORM_DIR)
 top_view_libs = $(call corner_libs,$(shell echo $(1) | tr a-z A-Z)) $(SRAM_LIBS) $(abspath $(call pll_lib,$(1))) \
   $(PART_VIEWS)/cle_part_$(1).lib
@@ -43,6 +47,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-compare
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST
 
@@ -58,12 +63,12 @@ handoff-inputs:
 $(HANDOFF_DIR)/gds/cle_top.gds: | handoff-inputs
 	mkdir -p $(@D)
 	@echo "handoff: GDS copied unchanged from the top's 6_final.gds, which the flow already merged with the four partitions"
-	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_TOP)/6_final.gds $@
 
 # Final netlists
 $(HANDOFF_DIR)/netlist/cle_top.v: | handoff-inputs
 	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.v $@
+	cp $(HANDOFF_TOP)/6_final.v $@
 
 $(HANDOFF_DIR)/netlist/cle_part.v: | handoff-inputs
 	mkdir -p $(@D)

@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $released_places] released cells, [dict size $dead_before] of them already drive nothing"
 
 # Resolve the leaf nets of the cones in the released database
-# An input port is taken after its port buffer, so the port keeps its single load.
+# An input port is taken after the buffer that is its single load, so that the
+# port keeps its buffer.
 set leaf_nets [dict create]
 foreach leaf $::eco_leaves {
   lassign $leaf patched kind cell pin
@@ -76,7 +77,7 @@ foreach leaf $::eco_leaves {
           lappend loads $iterm
         }
       }
-      if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         foreach iterm [[[lindex $loads 0] getInst] getITerms] {
           if {[$iterm isOutputSignal]} {
             set net [$iterm getNet]

@@ -23,24 +23,61 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Hold every released cell where it is, so that repair sizes only in place,
-# moves only the new cells and adds buffers
+# Hold every released cell where it is, and every cell and net away from the
+# ECO's nets as they are, so that repair works only on what the change touched
 set new_names [dict create]
 foreach flop $::eco_flops {
   dict set new_names [lindex $flop 0] 1
 }
+set new_cells {}
 set released_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match eco1_* $name] || [dict exists $new_names $name]} {
+    lappend new_cells $inst
     continue
   }
-  dict set released_cells $name [$inst getPlacementStatus]
+  dict set released_cells $name [list [$inst isDoNotTouch] [$inst getPlacementStatus]]
+  $inst setDoNotTouch 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: held [dict size $released_cells] released cells in place for the repair"
+set touched_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+
+# Free the released cells on those nets too, with their other nets, so that
+# the repair can size the drivers and loads of the ECO's nets
+foreach name [dict keys $touched_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $released_cells [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch [lindex [dict get $released_cells [$inst getName]] 0]
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets [$net getName]
+  }
+}
+puts "eco: [dict size $touched_nets] nets and their cells are open to the repair; [llength $held_nets] nets are held"
 
 # Repair setup, hold and limits in both modes, as the released top's routed repair did
 source $::env(ECO_REPAIR_SCRIPT)
@@ -53,7 +90,14 @@ dict for {name state} $released_cells {
     lappend gone $name
     continue
   }
-  $inst setPlacementStatus $state
+  $inst setDoNotTouch [lindex $state 0]
+  $inst setPlacementStatus [lindex $state 1]
+}
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
 }
 puts "eco: [llength $gone] released cells were taken out by the repair: [lrange $gone 0 9]"
 

@@ -11,10 +11,18 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins, without the supply wires
+# PICTURE_HIGHLIGHT names cells to mark, and then the signal wires are left out too.
 gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/names" visible true
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
   gui::fit
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
