@@ -12,7 +12,7 @@ ECO_LOGS := $(TOP_DIR)/logs/asap7/cle_top/$(ECO_NAME)
 ECO_REPORTS := $(TOP_DIR)/reports/asap7/cle_top/$(ECO_NAME)
 ECO_PATCHED_FILES = $(shell cat eco/*.patch 2>/dev/null | sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' | sort -u)
 
-.PHONY: eco-src synth-eco eco-plan eco-edit eco-route eco-repair eco-fill eco-gds eco
+.PHONY: eco-src synth-eco eco-plan eco-edit eco-repair eco-gds eco
 
 # Patched copy of the checkout
 eco-src: $(ECO_SRC)/.patched
@@ -71,13 +71,13 @@ ECO_ENV = ECO_PLAN=$(ECO_BUILD)/plan.tcl SCAN_CHAIN_MAP="$(shell sed -n 's/^expo
 # The stages' settings are in this file, so each stage follows its content too.
 # The edit and the incremental routing share one session, so that global
 # routing sees every change.
+# The released GDS's content stands for the released database written with it.
 eco-edit: $(ECO_RESULTS)/5_2_route.odb
 
-# The released GDS's content stands for the released database written with it.
 $(ECO_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/6_final.gds $(ECO_BUILD)/plan.tcl flow/eco_edit.tcl eco.mk)
 	mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_RESULTS)/5_1_edit.odb ECO_ROUTE_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_edit.tcl 2>&1 \
-	  | tee $(ECO_LOGS)/5_1_edit.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_ENV) ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_RESULTS)/5_1_edit.odb ECO_ROUTE_DB_OUT=$@ \
+	  $(PNR_CMD) -threads $(NUM_CORES) flow/eco_edit.tcl 2>&1 | tee $(ECO_LOGS)/5_1_edit.log; test $${PIPESTATUS[0]} -eq 0
 
 # Repair of what the change touched, and fill, on the flow's routed repair
 # Its margins are the released top's sign-off slack, 25.4 ps setup at SS and
@@ -142,7 +142,8 @@ ECO_CHECKS := flat-timing insertion-delay layout-check ir-sum scan-shift x-check
 ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks/$(ECO_NAME) CHECKS_BUILD=$(abspath $(BUILD))/checks/$(ECO_NAME) \
   TOP_SPEF_DIR=$(BUILD)/signoff/cle_top_$(ECO_NAME)/parasitics FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
   LAYOUT_TOP_DEF=$(ECO_RESULTS)/6_final.def IR_TOP_DIR=$(BUILD)/signoff/cle_top_$(ECO_NAME) \
-  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_STITCH_LOG=$(ECO_LOGS)/5_1_edit.log RTL_FILES="$(ECO_RTL_FILES)"
+  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_STITCH_LOG=$(ECO_LOGS)/5_1_edit.log RTL_FILES="$(ECO_RTL_FILES)" \
+  XPROP_BENCH=$(ECO_SRC)/tests/xprop/cle_xprop_tb.sv
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS))
 $(addprefix eco-,$(ECO_CHECKS)): eco-%:
@@ -179,3 +180,10 @@ $(FLOW_BUILD)/cle_top_eco1_route.png: $(call content,$(ECO_RESULTS)/6_final.gds 
 	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 PICTURE_HIGHLIGHT="$(ECO_MARKED)" \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
+# The part of that picture around the ECO's cells, between the sequence-store
+# SRAMs and the PLL
+runs/cle_top_eco1_cells.png: $(call content,$(FLOW_BUILD)/cle_top_eco1_route.png)
+	size=$$(magick identify -format '%w %h' $(FLOW_BUILD)/cle_top_eco1_route.png); set -- $$size; \
+	magick $(FLOW_BUILD)/cle_top_eco1_route.png -crop $$(( $$1 * 36 / 100 ))x$$(( $$2 * 39 / 100 ))+$$(( $$1 * 58 / 100 ))+$$(( $$2 * 49 / 100 )) \
+	  +repage -resize 800x -colors 64 -strip $@

@@ -123,9 +123,10 @@ scan-shift-selftest: $(SCAN_BUILD)/cle_part.chains $(SCAN_BUILD)/cle_top.chains 
 # Four-state runs from an unknown start, on the RTL and on the routed netlists
 # The kit's memory models OR a written word into the old one, so the occasion's
 # record could not match with them: the bench's own memory models stand in.
-XCHECK_RTL_SOURCES = $(PLL_MODEL) $(wildcard tb/cells/*.v) $(RTL_FILES) tests/xprop/cle_xprop_tb.sv
+XPROP_BENCH ?= tests/xprop/cle_xprop_tb.sv
+XCHECK_RTL_SOURCES = $(PLL_MODEL) $(wildcard tb/cells/*.v) $(RTL_FILES) $(XPROP_BENCH)
 XCHECK_TOP_SOURCES = -f $(CELL_LIST) $(BENCH_MEMORIES) $(PLL_MODEL) $(TOP_NETLIST) $(PART_NETLIST) \
-  tests/xprop/cle_xprop_tb.sv
+  $(XPROP_BENCH)
 # scan_out is left out of the netlist run. It carries the chains' last flops,
 # which are data and mostly hold no reset, and it is defined only in shift,
 # where scan-shift checks every bit of it.

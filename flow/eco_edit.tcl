@@ -107,6 +107,12 @@ foreach leaf $::eco_leaves {
   }
 }
 
+# A flop's name from synthesis holds its bits in brackets, which the database
+# keeps escaped, as it reads them from the netlist
+proc ::db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Nets of the new logic, made on first use
 proc ::eco_net {patched} {
   if {[dict exists $::leaf_nets $patched]} {
@@ -140,7 +146,7 @@ foreach flop $::eco_flops {
     utl::error FLW 954 "ECO flop $name: no scan twin for $master"
   }
   set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavor]
-  set inst [odb::dbInst_create $block $twin $name]
+  set inst [odb::dbInst_create $block $twin [::db_name $name]]
   foreach {pin patched} $pins {
     [$inst findITerm $pin] connect [::eco_net $patched]
   }

@@ -27,7 +27,7 @@ remove_fillers
 # ECO's nets as they are, so that repair works only on what the change touched
 set new_names [dict create]
 foreach flop $::eco_flops {
-  dict set new_names [lindex $flop 0] 1
+  dict set new_names [string map {[ \\[ ] \\]} [lindex $flop 0]] 1
 }
 set new_cells {}
 set released_cells [dict create]
