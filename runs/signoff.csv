@@ -33,3 +33,20 @@ cle_top,setup_slack_ns,0.00756
 cle_top,synth_cells,61483
 cle_top,timed_endpoints,64533
 cle_top,wire_length_um,800461
+cle_top_eco1,bench_halflag_db_x100,-383
+cle_top_eco1,bench_symbol_cycles,39177
+cle_top_eco1,bench_workload_end_ns,232888
+cle_top_eco1,bench_workload_start_ns,198644
+cle_top_eco1,cell_area_um2,11645.5
+cle_top_eco1,core_area_um2,216511
+cle_top_eco1,die_area_um2,216678
+cle_top_eco1,excepted_endpoints,948
+cle_top_eco1,exceptions,28
+cle_top_eco1,hold_slack_ns,0.011766
+cle_top_eco1,max_delays_ns,10.7076
+cle_top_eco1,period_ns,8.138
+cle_top_eco1,power_mw,276.677
+cle_top_eco1,setup_slack_ns,0.02561
+cle_top_eco1,synth_cells,61413
+cle_top_eco1,timed_endpoints,64617
+cle_top_eco1,wire_length_um,815067
