@@ -95,9 +95,11 @@ at most 800 (775 new cells and 25 for repair), cells_removed at most 414,
 cells_moved 0 and nets_rerouted at most 1,720 (1,655 and 65). The first run
 missed two of them, with 1,293 cells added and 2,988 nets rerouted, because
 its repair also mended hold endpoints of the released top near the 10 ps
-margin and rebuffered long wires of the new cones. Once the repair was held
-to the ECO's nets (below), it added 1,025 cells and rerouted 2,474 nets. The
-goals now allow the repair of the ECO's nets: cells_added at most 1,300 and
+margin and rebuffered long wires of the new cones. Held to the ECO's nets
+and their cells (below), the repair added 1,216 cells and rerouted 2,764
+nets, and in the kept layout 1,025 and 2,474 (775 from the plan and 250
+repair buffers: 75 for slew, 86 for setup, 89 for hold). The goals now
+allow the repair of the ECO's nets: cells_added at most 1,300 and
 nets_rerouted at most 3,000. cells_removed stays at 414 and cells_moved at 0.
 
 Attempts
@@ -142,3 +144,125 @@ Attempts
      - setup +6.6 ps by the flow (u_regs.run to u_regs.take_data, whose
        driver the new read cones load): dropped for the edit's own
        incremental routing
+
+Sign-off
+--------
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` ran the whole configuration on
+commit ea5659f's layout in the build folder that holds Release 1.1's levels
+and the partition's own whole run (on the same GDS). It took 4,798 s and
+ended::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 414 changes
+            note: clock_tree: frozen.except allows 21 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 4798 s
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS cle_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top
+     - ECO 1 top
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     -
+     - 1,025, 414, 0, 0
+   * - nets_rerouted
+     -
+     - 2,474
+   * - Coverage, lines and branches
+     - 99.9%, 99.3%
+     - 99.9%, 99.3% (the patched RTL)
+   * - Mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 20 of 20 (drawn on the patched RTL)
+   * - Static IR, VDD, VSS, VDDA
+     - 1.48%, 1.31%, 0.31%
+     - 1.48%, 1.31%, 0.31%
+   * - Power on the workload, TT
+     - 276.6 mW
+     - 276.7 mW
+   * - Cell area, wire length
+     - 11,595 um2, 809,119 um
+     - 11,645 um2, 815,067 um
+   * - DRC markers of the stock class
+     - 155,220
+     - 155,942
+
+``make equiv-eco`` proved the ECO's routed netlist equal to the patched RTL
+(EQUIVALENT, exit 0).
+
+Timing before and after
+-----------------------
+
+Sign-off's slack, before (Release 1.1's whole run) and after (the ECO's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func, SS
+     - +25.4 ps
+     - +25.6 ps
+     - +24.2 ps
+     - +24.2 ps
+   * - func, FF
+     - +227.8 ps
+     - +228.0 ps
+     - +11.8 ps
+     - +11.8 ps
+   * - shift, SS
+     - +6,037 ps
+     - +5,684 ps
+     - +22.3 ps
+     - +23.7 ps
+   * - shift, FF
+     - +6,436 ps
+     - +6,241 ps
+     - +11.8 ps
+     - +11.8 ps
+
+Every worst path of Release 1.1 keeps its slack or gains a little, except
+shift setup, whose worst path moved from ring_rst_n to u_ring.acc_data[102]
+(+6,037 ps) to ring_rst_n to u_ring.word_data[0][9] (+5,684 ps at SS). That
+path runs through one of the ring node's copied cones, whose gates went into
+the gaps that the edit found, and it has 5.7 ns to spare on the 10 ns scan
+clock. The own checks on the ECO's
+top all pass: flat timing (func setup +26.6 ps at SS, hold +11.78 ps at FF in
+both modes), insertion delay (577.5 ps at SS, trunk 223.4 ps against 222.3,
+since the new flops load clock leaves), the final-layout check, the IR sum
+(1.898% and 1.703%), the scan shift through all 20 chains, and both
+four-state runs, which read VERSION 0x0202 and RECORDS 0.
+
+The layout
+----------
+
+.. image:: cle_top_eco1_route.png
+   :width: 480
+
+.. image:: cle_top_eco1_cells.png
+   :width: 480
+
+The ECO's own gates and flops are the bright green cells west of the
+sequence-store SRAMs (pale green) and north of the PLL. The repair's buffers
+are not marked.
+
+Not done
+--------
+
+- The record check has seen the ECO's recorded figures in one further whole
+  run only if Release 1.2's run (runs/release-1.2.rst) reached it.
+- The plan counts a cone as changed where the SAT sweep could not prove it
+  equal. With the synthesis of the whole clock 150 ps shorter, 621 unchanged
+  inputs (the covariance multipliers) went unproven, so that setting is not
+  usable for an ECO here.

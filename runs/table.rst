@@ -244,3 +244,22 @@ routing.
      - 0 (252 tracks over the reserve, none short)
      - 0 (deck and router)
      - 216,678 um2 die, 11,595 um2 cells
+   * - `ECO 1 <eco1.rst>`_, first whole run
+     - cle_top_eco1
+     - whole sign-off, stopped once parasitics, power and IR had failed on
+       the new flops' names
+     - +25.6 ps
+     - 0
+     - +11.8 ps
+     -
+     - 0 (router)
+     - 11,645 um2 cells
+   * - `ECO 1 <eco1.rst>`_, whole run with ``--record``
+     - cle_top_eco1
+     - whole sign-off, SIGNOFF PASS, 30 checks
+     - +25.6 ps
+     - 0
+     - +11.8 ps
+     - 4 after the incremental global route, which then rerouted around them
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,645 um2 cells
