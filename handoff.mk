@@ -22,7 +22,7 @@ HANDOFF_TOP ?= $(ECO_RESULTS)
 
 # Inputs from the flow
 # They are named in no rule, so that the hand-off never starts the flow again. Each one must exist.
-HANDOFF_INPUTS := $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v \
+HANDOFF_INPUTS = $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v \
   $(PART_RESULTS)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/cle_part_$(corner).lib \
   $(PART_VIEWS)/cle_part_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),constraints/cle_top_$(mode).sdc) \
   $(SDC_HELPERS)/sdc.tcl $(addprefix views/,$(HANDOFF_PLL_VIEWS)) $(PLATFORM_DIR)/rcx_patterns.rules
