@@ -260,8 +260,9 @@ are not marked.
 Not done
 --------
 
-- The record check has seen the ECO's recorded figures in one further whole
-  run only if Release 1.2's run (runs/release-1.2.rst) reached it.
+- The record check saw the recorded figures in one further whole run,
+  Release 1.2's (`Release 1.2 <release-1.2.rst>`_): 19 of 19 within their
+  bars.
 - The plan counts a cone as changed where the SAT sweep could not prove it
   equal. With the synthesis of the whole clock 150 ps shorter, 621 unchanged
   inputs (the covariance multipliers) went unproven, so that setting is not

@@ -263,3 +263,12 @@ routing.
      - 4 after the incremental global route, which then rerouted around them
      - 0 (deck and router)
      - 216,678 um2 die, 11,645 um2 cells
+   * - `Release 1.2 <release-1.2.rst>`_, cle_top_eco1
+     - cle_top_eco1
+     - whole sign-off at the release bars, SIGNOFF PASS, 31 checks
+     - +25.6 ps
+     - 0
+     - +11.8 ps
+     - 4 after the ECO's incremental global route, which then rerouted around them
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,645 um2 cells
