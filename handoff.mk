@@ -156,20 +156,24 @@ handoff-check:
 	CHECK_PLL_VIEWS="$(addprefix views/,$(HANDOFF_PLL_VIEWS))" \
 	$(PNR_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(HANDOFF_CHECK_LOG); test $${PIPESTATUS[0]} -eq 0
 
-# The top's abstract against an earlier release's
-# Chip integration places the top by its LEF, so a release that keeps the pins
-# and outline must hand over the same LEF. Name the earlier release's LEF in
-# HANDOFF_REFERENCE_LEF. The comment lines, which hold the writer's version and
-# date, are left out of the comparison.
-HANDOFF_REFERENCE_LEF ?=
+# Both levels' abstracts against an earlier release's
+# Chip integration places the top by its LEF, and the top places the partition
+# by its own, so a release that keeps the pins and outlines must hand over the
+# same LEFs. The earlier release's abstracts are committed in
+# HANDOFF_REFERENCE, without the writer's comment lines, and the comment lines
+# are left out of the comparison.
+HANDOFF_REFERENCE ?= views/release-2.0
 
 .PHONY: handoff-compare
 handoff-compare:
-	@test -n "$(HANDOFF_REFERENCE_LEF)" || { echo "handoff: name the earlier release's LEF in HANDOFF_REFERENCE_LEF"; exit 1; }
-	@test -s "$(HANDOFF_REFERENCE_LEF)" || { echo "handoff: $(HANDOFF_REFERENCE_LEF) is missing or empty"; exit 1; }
 	@test -s "$(HANDOFF_DIR)/lef/cle_top.lef" || { echo "handoff: run make handoff first"; exit 1; }
 	mkdir -p $(HANDOFF_WORK)
-	diff <(grep -v '^#' $(HANDOFF_REFERENCE_LEF)) <(grep -v '^#' $(HANDOFF_DIR)/lef/cle_top.lef) \
-	  > $(HANDOFF_WORK)/lef.diff || { head -20 $(HANDOFF_WORK)/lef.diff; \
-	  echo "handoff: the top's LEF differs from $(HANDOFF_REFERENCE_LEF)"; exit 1; }
-	@echo "handoff: the top's LEF equals $(HANDOFF_REFERENCE_LEF) ($$(grep -c '^  PIN\|^PIN' $(HANDOFF_DIR)/lef/cle_top.lef) pins)"
+	@status=0; for pair in cle_top=$(HANDOFF_DIR)/lef/cle_top.lef cle_part=$(PART_VIEWS)/cle_part.lef; do \
+	  level=$${pair%%=*}; lef=$${pair#*=}; reference=$(HANDOFF_REFERENCE)/$$level.lef; \
+	  if [ ! -s $$reference ] || [ ! -s $$lef ]; then echo "handoff: $$reference or $$lef is missing or empty"; status=1; continue; fi; \
+	  if diff <(grep -v '^#' $$reference) <(grep -v '^#' $$lef) > $(HANDOFF_WORK)/$$level.lef.diff; then \
+	    echo "handoff: $$level's LEF equals $$reference ($$(grep -c '^ *PIN ' $$lef) pins)"; \
+	  else \
+	    head -20 $(HANDOFF_WORK)/$$level.lef.diff; echo "handoff: $$level's LEF differs from $$reference"; status=1; \
+	  fi; \
+	done; exit $$status
