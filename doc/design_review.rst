@@ -7,7 +7,9 @@ concrete case, and the plan was corrected. The last column names the test or
 run that shows the fix. A second reading of the plan added the findings
 numbered S1 to S6. A reading of the clock-gate plan of Release 2.0 (Power
 recovery at the top, Plan) added G1 and G2, which stay open until their tests
-pass.
+pass. A reading of the spare-cell plan of Release 2.1 (Spare cells, Plan)
+added P1 to P6, worked on the spare stage's trial output on Release 2.0's
+global placement.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,82 @@ pass.
      - Scan shift check on the rebuilt top with every chain traced and
        shifted, a tracer self-test with a latch, shift timing through each
        latch at SS and FF, and sign-off's crossing check
+   * - P1
+     - The 26 um pitch leaves 4 um for a cluster's spread, but legalization
+       spreads a cluster up to 8.2 um from its centre in the partition
+       (cluster 27, at the clock corner) and 8.5 um at the top (cluster 53).
+       The spare check on the stage's trial output fails its distance check
+       at both levels: 56 of the partition's 23,251 flops lie at 30.0 to
+       30.1 um from their nearest complete cluster, and 5 of the top's
+       14,979 at up to 51.8 um (u_regs.cfg_shift[5])
+     - high
+     - The stage measures every flop against its legalized clusters, as the
+       check does, and adds a site wherever a flop is still beyond 30 um.
+       The pitch and the trial's counts in the plan are derived again from
+       the largest spread seen
+     - The spare check on the stage's output at both levels, with the
+       distance check passing before the self-test is counted
+   * - P2
+     - The stage reads global placement, where 64 of the top's flops lie
+       off the rows and 24 of them more than 10 um away, over partition P1
+       (u_regs.cfg_shift[5] at 242.3, 136.3 um, 43.5 um from a row). A
+       site added for such a flop is moved onto the channel's row, never
+       covers it, and the next flop adds another, so clusters 53 to 56 lie
+       within 0.5 um of each other at 241.7, 183.1 um. The 11 added sites
+       and the top's 1,574 spares of the plan count positions that detailed
+       placement then changes
+     - medium
+     - The stage moves every flop onto its nearest row before it lays and
+       covers the lattice, and no two sites are kept within one pitch of
+       each other unless a flop needs both
+     - The stage's log on the top, with no two clusters within 26 um of
+       each other and no flop off the rows, then the spare check on the
+       placed top
+   * - P3
+     - The reach rule gives one cluster for each flop, which is 24 gates and
+       2 flops of its clock, while the plan promises a fix of tens of gates
+       and a few flops anywhere. On the trial top, within 30 um of the centre
+       of the ring node's 456 ring_clk flops (405.0, 133.7 um) lie 24 spare
+       gates and 2 spare flops on ring_clk, and around the core registers
+       (u_regs) 25 gates and 3 clk_core flops. A ring fix of 30 gates and 3
+       ring_clk flops at the ring node needs new base layers
+     - medium
+     - The plan sets a capacity target for each expected fix area (ring
+       node, both FIFO port sides, the partition's step and drain control),
+       at least 48 gates and 4 flops of the area's clock within 30 um, and
+       the stage adds clusters there until it holds
+     - The spare check reports the gates and spare flops of the right clock
+       within 30 um of each area, and fails below the target
+   * - P4
+     - The self-test removes cluster 00 from the placed top and passes if
+       the distance check fails. It never asks the unchanged top to pass,
+       and the trial top already fails distance (P1), so the self-test
+       passes whether or not the removed cluster was noticed
+     - medium
+     - The self-test first runs the check on the unchanged top and requires
+       a pass, then requires the removed cluster's own flops in the failure
+       list
+     - ``spare-check-selftest`` on the placed top, with both runs in its log
+   * - P5
+     - The plan exempts spare flops from the floorplan check's chain count
+       only. The scan shift check's tracer holds every SDFH flop of the
+       netlist, the partitions' included, to a chain, so the spares' 470
+       SDFHx1 (206 at the top, 66 in each partition) fail it with 470 more
+       scan flops in the netlist than on chains
+     - medium
+     - The plan names the scan shift check too. Both tracers leave out flops
+       with the spare prefix only where SI, SE and D lie on a spare tie net,
+       and count them apart
+     - ``scan-shift`` on both routed levels, and a self-test case with a
+       spare flop spliced into a chain, which must fail
+   * - P6
+     - Every spare flop is an SDFHx1, which has no asynchronous set or
+       reset. The top holds 20 DFFASRHQNx1 and the partition 2, on the reset
+       paths. A fix to a reset synchronizer or to the reset handshake of a
+       FIFO side, which the plan names as an expected fix area, finds no
+       flop that can take an asynchronous reset
+     - low
+     - The plan either places one DFFASRHQNx1 in each cluster near the reset
+       synchronizers and the FIFOs' reset handshakes, or says that such a
+       fix is not a metal-only fix
+     - The spare list of the top, with the cell of each spare flop
