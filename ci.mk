@@ -1,6 +1,6 @@
 # Checks and continuous integration
 
-.PHONY: model-test xprop unit-test unit-part unit-engine unit-shell unit-cov function-part function-top ci
+.PHONY: model-test xprop unit-test unit-part unit-engine unit-shell unit-cov unit-part-control function-part function-top ci
 
 # Reference model
 model-test:
@@ -11,7 +11,7 @@ xprop:
 	$(MAKE) -C tests/xprop xprop
 
 # Unit benches
-unit-test: unit-part unit-engine unit-shell unit-cov
+unit-test: unit-part unit-engine unit-shell unit-cov unit-part-control
 
 unit-part:
 	$(PYTHON) tests/unit/part/run_tests.py
@@ -27,6 +27,12 @@ unit-cov:
 	$(call sim_run,cle_covariance_tb,,-f tests/unit/cov/files.f,+seed=1) > $(BUILD)/unit/cov/run.log 2>&1 \
 	  || { tail -20 $(BUILD)/unit/cov/run.log; exit 1; }
 	tail -3 $(BUILD)/unit/cov/run.log
+
+unit-part-control:
+	mkdir -p $(BUILD)/unit/part-control
+	$(call sim_run,cle_part_control_tb,,-f tb/cle_part_control.f,+seed=3) > $(BUILD)/unit/part-control/run.log 2>&1 \
+	  || { tail -20 $(BUILD)/unit/part-control/run.log; exit 1; }
+	tail -3 $(BUILD)/unit/part-control/run.log
 
 # Bench and mutants through sign-off, one level at a time
 # Coverage joins from RTL freeze on.

@@ -67,3 +67,9 @@ load_ff = 10.0
 top = "cle_part_tb"
 files = ["tb/cle_tb_pkg.sv", "tb/cle_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Reset, pause and flush rules of the partition's pins
+[[extra_bench]]
+top = "cle_part_control_tb"
+files = ["tb/cle_tb_pkg.sv", "tb/cle_part_control_tb.sv"]
+plusargs = ["+seed=3"]
