@@ -161,12 +161,19 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/cle_top/config.mk) WORK_HOME=$(T
   LEVEL_SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC))
 
 # Hand the netlist over as the flow's synthesis result, so that no stage is redone
-# Timing is repaired once after detailed placement, and the repaired database becomes the placement.
+# The spare clusters are added as a stage of their own after global placement,
+# whose database without them stays as 3_3_place_function.odb. Timing is
+# repaired once after detailed placement, and the repaired database becomes the
+# placement.
 define orfs_place
 	$(4) clean_synth clean_floorplan clean_place
 	mkdir -p $(2)
 	cp $(1) $(2)/1_2_yosys.v
 	cp $(3) $(2)/1_2_yosys.sdc
+	$(4) -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc $(2)/3_3_place_gp.odb
+	mv $(2)/3_3_place_gp.odb $(2)/3_3_place_function.odb
+	$(4) run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=3_3_spares \
+	  SPARE_DB_IN=$(2)/3_3_place_function.odb SPARE_DB_OUT=$(2)/3_3_place_gp.odb
 	$(4) -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc place
 	$(4) -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc place_repair_timing
 	cp $(2)/3_6_place_repair_timing.odb $(2)/3_place.odb
@@ -177,12 +184,12 @@ place-part: $(PART_RESULTS)/3_place.def
 place-top: $(TOP_RESULTS)/3_place.def
 
 $(PART_RESULTS)/3_place.def: $(call content,$(PART_DIR)/synth/cle_part.v $(PART_SDC) flow/cle_part/config.mk \
-    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl)
+    flow/floorplan_part.tcl flow/pdn_part.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 	$(call orfs_place,$(PART_DIR)/synth/cle_part.v,$(PART_RESULTS),$(PART_SDC),$(ORFS_PART))
 
 $(TOP_RESULTS)/3_place.def: $(call content,$(TOP_DIR)/synth/cle_top.v $(TOP_SDC) flow/cle_top/config.mk \
     flow/floorplan_top.tcl flow/pdn_top.tcl flow/post_pdn_top.tcl flow/pdn_part_feed.tcl flow/bumps_top.tcl \
-    flow/scan_swap.tcl flow/scan_stitch.tcl flow/keep_port_buffers.tcl flow/cle_top/pins.txt \
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/keep_port_buffers.tcl flow/cle_top/pins.txt \
     $(PART_VIEWS)/cle_part.lef $(PART_VIEWS)/cle_part_ss.lib $(PART_VIEWS)/cle_part_ff.lib $(PLL_LEF))
 	$(call orfs_place,$(TOP_DIR)/synth/cle_top.v,$(TOP_RESULTS),$(TOP_SDC),$(ORFS_TOP))
 
@@ -290,6 +297,10 @@ floorplan-check: $(PART_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	CHECK_LEVEL=cle_top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_CONFIG=flow/cle_top/config.mk \
 	CHECK_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	$(CHECK)
+	CHECK_LEVEL=cle_part CHECK_DEF=$(PART_RESULTS)/3_place.def CHECK_CONFIG=flow/cle_part/config.mk \
+	CHECK_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" $(SPARE_CHECK)
+	CHECK_LEVEL=cle_top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_CONFIG=flow/cle_top/config.mk \
+	CHECK_LEFS="$(TOP_CHECK_LEFS)" $(SPARE_CHECK)
 
 # The scan check must fail on the top with its lockup latches bypassed
 FLOORPLAN_SELFTEST := $(FLOW_BUILD)/floorplan_selftest

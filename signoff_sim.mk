@@ -49,7 +49,7 @@ SCAN_CAPTURE_FLOPS = \
   'load1=^\\u_regs\.u_req_sync\.settle\$$'
 
 scan_trace = $(PYTHON) tests/scan/scan_chains.py $$(sed 's/^/--cells /' $(CELL_LIST)) \
-  $(addprefix --cells ,$(KIT_MEMORIES) $(PLL_STUB))
+  $(addprefix --cells ,$(KIT_MEMORIES) $(PLL_STUB)) --spare-prefix spare_
 
 # The stitch logs hold run times, so a placement run again always retraces the chains.
 $(SCAN_BUILD)/cle_part.chains: $(call content,$(PART_NETLIST) $(PART_STITCH_LOG) tests/scan/scan_chains.py $(CELL_LIST))

@@ -336,10 +336,17 @@ proc ::samples_other_clock {flop root} {
   return 0
 }
 
+# Spare flops are tied off and left out of the chains
+set spare_prefix [expr {[dict exists $settings SPARE_PREFIX] ? [dict get $settings SPARE_PREFIX] : ""}]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chain_map [::setting SCAN_CHAIN_MAP]
@@ -441,7 +448,7 @@ if {[llength $chain_faults] > 0} {
   ::fail scan "[llength $chain_faults] faults: [lrange $chain_faults 0 5]"
 } else {
   set note [expr {$level eq "cle_top" ? ", and $partition_chains partition chains reach their partitions" : ""}]
-  ::pass scan "[llength $own_chains] chains of [join $chain_report { }] flops hold all $scan_flops scan flops, with $lockups lockup latches$note"
+  ::pass scan "[llength $own_chains] chains of [join $chain_report { }] flops hold all $scan_flops scan flops, with $lockups lockup latches$note, and $spare_flops spare flops stand outside them"
 }
 
 # Chain balance, where other clocks' chains share one clock's flops

@@ -39,7 +39,7 @@ step signoff-part
 step signoff-top
 
 # The project's own checks
-for target in ${SIGNOFF_CHECKS:-flat-timing insertion-delay layout-check ir-sum scan-shift x-check}; do
+for target in ${SIGNOFF_CHECKS:-flat-timing insertion-delay layout-check spare-check ir-sum scan-shift x-check}; do
   step "$target"
 done
 

@@ -102,6 +102,36 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export TNS_END_PERCENT = 100
 
+# Spare cells
+# Clusters for metal-only fixes, on a diamond lattice whose points stand 22 um
+# apart. Clusters are added where a flop lies beyond 27 um of a whole cluster,
+# which leaves 3 um for flops that move after global placement, or where it
+# has fewer than 48 spare gates and 4 spare flops of its clock within 60 um.
+export SPARE_PREFIX = spare_
+# At least 1% of the 47,982 cells at synthesis
+export SPARE_MIN_CELLS = 480
+export SPARE_REACH = 30
+export SPARE_MARGIN = 3
+export SPARE_PITCH = 22
+export SPARE_NEAR = 60
+export SPARE_NEAR_GATES = 48
+export SPARE_NEAR_FLOPS = 4
+export SPARE_MAX_ADDED = 60
+export SPARE_CELL_SUFFIX = _ASAP7_75t_R
+export SPARE_MIX = NAND2x1:3 NOR2x1:3 NAND3x1:2 NOR3x1:2 AOI21x1:2 OAI21x1:2 AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 AO22x1:1 INVx1:2 INVx3:1 BUFx2:1 BUFx4:1
+export SPARE_FLOP = SDFHx1:2
+# A flop with an asynchronous reset, where the region's flops have one
+export SPARE_RESET_MASTERS = DFFASR*
+export SPARE_RESET_FLOP = DFFASRHQNx1:1
+export SPARE_HIGH_PINS = SETN RESETN
+export SPARE_TIE_CELL = TIELOx1
+export SPARE_TIE_HIGH_CELL = TIEHIx1
+export SPARE_TIE_FANOUT = 16
+export SPARE_FLOP_MASTERS = SDF* DFF*
+export SPARE_FLOP_CLOCK_PIN = CLK
+export SPARE_CLOCK_GATES = ICG*
+export SPARE_CLOCK_GATE_PIN = CLK
+
 # Clock tree and routing
 include $(FLOW_DIR)/cle_top/route.mk
 

@@ -301,14 +301,30 @@ class Tracer:
             net = pins["scan_out"][len(pins["scan_out"]) - 1 - inner_chain]
 
 
-def flop_count(tracer, module):
+def flop_count(tracer, module, spare_prefix, loose):
+    """Count the scan flops, and apart from them the spare flops.
+
+    A spare flop stays out of the count only while its scan and data inputs are
+    on its cluster's tie nets; loose collects those that are not.
+    """
     total = 0
-    for master, _ in module.instances.values():
+    spares = 0
+    for name, (master, pins) in module.instances.items():
         if SCAN_FLOP.match(master):
+            plain = name.lstrip("\\")
+            if spare_prefix and plain.startswith(spare_prefix):
+                tied = all(pins.get(pin) and all(bit.lstrip("\\").startswith(spare_prefix) and "_tie_" in bit
+                                                 for bit in pins[pin]) for pin in ("SI", "SE", "D"))
+                if tied:
+                    spares += 1
+                    continue
+                loose.append(f"{module.name}/{plain}")
             total += 1
         elif master in tracer.modules:
-            total += flop_count(tracer, tracer.modules[master])
-    return total
+            inner_total, inner_spares = flop_count(tracer, tracer.modules[master], spare_prefix, loose)
+            total += inner_total
+            spares += inner_spares
+    return total, spares
 
 
 def break_link(paths, name, out):
@@ -355,6 +371,7 @@ def main():
     parser.add_argument("--break-link", metavar="CHAIN:POSITION",
                         help="write a copy of the netlist with this flop's scan input tied low, for a failing run")
     parser.add_argument("--break-out", help="netlist copy of --break-link")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare flops, which join no chain")
     parser.add_argument("--out", required=True, help="chain file for the bench")
     parser.add_argument("--report", required=True, help="flop list of every chain")
     args = parser.parse_args()
@@ -408,13 +425,17 @@ def main():
 
     # Every scan flop must sit on exactly one chain
     chained = sum(len(flops) for flops, _ in chains)
-    total = flop_count(tracer, top)
+    loose = []
+    total, spares = flop_count(tracer, top, args.spare_prefix, loose)
+    if loose:
+        problems.append(f"{len(loose)} spare flops not tied off, such as {loose[0]}")
     names = [name for flops, _ in chains for name, _ in flops]
     if len(set(names)) != len(names):
         problems.append("a flop sits on two chains")
     if chained != total:
         problems.append(f"{chained} flops on chains, {total} scan flops in the netlist")
-    print(f"scan_chains: {chained} of {total} scan flops on {args.chains} chains")
+    print(f"scan_chains: {chained} of {total} scan flops on {args.chains} chains, "
+          f"{spares} spare flops outside them")
 
     # Pick the capture flops
     targets = []
