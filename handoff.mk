@@ -25,7 +25,8 @@ HANDOFF_TOP ?= $(TOP_RESULTS)
 HANDOFF_INPUTS = $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v \
   $(PART_RESULTS)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/cle_part_$(corner).lib \
   $(PART_VIEWS)/cle_part_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),constraints/cle_top_$(mode).sdc) \
-  $(SDC_HELPERS)/sdc.tcl $(addprefix views/,$(HANDOFF_PLL_VIEWS)) $(PLATFORM_DIR)/rcx_patterns.rules
+  $(SDC_HELPERS)/sdc.tcl $(addprefix views/,$(HANDOFF_PLL_VIEWS)) $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PART_RESULTS)/6_final.odb
 
 HANDOFF_FILES := $(HANDOFF_DIR)/gds/cle_top.gds $(HANDOFF_DIR)/lef/cle_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_$(corner).lib \
@@ -33,7 +34,8 @@ HANDOFF_FILES := $(HANDOFF_DIR)/gds/cle_top.gds $(HANDOFF_DIR)/lef/cle_top.lef \
   $(HANDOFF_DIR)/netlist/cle_top.v $(HANDOFF_DIR)/netlist/cle_part.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/cle_top_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/cle_top_$(mode).sdc $(HANDOFF_DIR)/sdc/source/cle_top_$(mode).sdc) \
-  $(addprefix $(HANDOFF_DIR)/pll/,$(HANDOFF_PLL_VIEWS))
+  $(addprefix $(HANDOFF_DIR)/pll/,$(HANDOFF_PLL_VIEWS)) \
+  $(HANDOFF_DIR)/spares/cle_top.csv $(HANDOFF_DIR)/spares/cle_part.csv
 
 top_view_session = VIEW_DB=$(HANDOFF_TOP)/6_final.odb VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   PLATFORM_DIR=$(PLATFORM_DIR)
@@ -130,6 +132,19 @@ $(HANDOFF_DIR)/sdc/cle_top_%.sdc: $(call content,constraints/cle_top_%.sdc flow/
 	VIEW_SDC_OUT=$@ $(top_view_session) \
 	$(PNR_CMD) -threads $(NUM_CORES) flow/write_mode_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
 
+# Spare cell lists, for metal-only fixes
+spare_setting = $(shell sed -n 's/^export $(2) *?*= *//p' flow/$(1)/config.mk)
+
+$(HANDOFF_DIR)/spares/cle_top.csv: $(call content,flow/spare_list.tcl) | handoff-inputs
+	mkdir -p $(@D)
+	SPARE_LIST_DB=$(HANDOFF_TOP)/6_final.odb SPARE_LIST=$@ SPARE_PREFIX=$(call spare_setting,cle_top,SPARE_PREFIX) \
+	$(PNR_CMD) flow/spare_list.tcl 2>&1 | tee $(HANDOFF_WORK)/spares_cle_top.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF_DIR)/spares/cle_part.csv: $(call content,flow/spare_list.tcl) | handoff-inputs
+	mkdir -p $(@D)
+	SPARE_LIST_DB=$(PART_RESULTS)/6_final.odb SPARE_LIST=$@ SPARE_PREFIX=$(call spare_setting,cle_part,SPARE_PREFIX) \
+	$(PNR_CMD) flow/spare_list.tcl 2>&1 | tee $(HANDOFF_WORK)/spares_cle_part.log; test $${PIPESTATUS[0]} -eq 0
+
 # PLL views
 $(HANDOFF_DIR)/pll/%: $(call content,views/%) | handoff-inputs
 	mkdir -p $(@D)
@@ -154,6 +169,8 @@ handoff-check:
 	CHECK_MODES="$(HANDOFF_MODES)" CHECK_NOTCH="$(HANDOFF_NOTCH)" \
 	CHECK_PLL_KEEPOUT="$(HANDOFF_PLL_KEEPOUT)" CHECK_KEEPOUT_LAYERS="$(HANDOFF_KEEPOUT_LAYERS)" \
 	CHECK_PLL_VIEWS="$(addprefix views/,$(HANDOFF_PLL_VIEWS))" \
+	CHECK_SPARES="cle_top=$(call spare_setting,cle_top,SPARE_MIN_CELLS) cle_part=$(call spare_setting,cle_part,SPARE_MIN_CELLS)" \
+	CHECK_SPARE_PREFIX=$(call spare_setting,cle_top,SPARE_PREFIX) CHECK_SPARE_TIE=$(call spare_setting,cle_top,SPARE_TIE_CELL) \
 	$(PNR_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(HANDOFF_CHECK_LOG); test $${PIPESTATUS[0]} -eq 0
 
 # Both levels' abstracts against an earlier release's

@@ -300,6 +300,55 @@ if {[catch {
   if {![dict size $netlist] || ![llength $part_ports]} { error "the netlist has no ports or no u_part0" }
   note "netlist: [dict size $netlist] ports on cle_top, [llength $part_ports] on cle_part"
 
+  # Hold each spare list to the netlist of its level
+  puts "handoff check: spares"
+  foreach entry $::env(CHECK_SPARES) {
+    lassign [split $entry =] level minimum
+    set path $dir/spares/$level.csv
+    set scope [expr {$level eq "cle_top" ? "" : "u_part0/"}]
+    set lines [split [string trim [read_text $path]] "\n"]
+    if {[lindex $lines 0] ne "instance,cell,x_um,y_um,orientation,status,inputs"} {
+      mismatch "spares/$level.csv has no header line"
+      continue
+    }
+    set spares 0
+    set listed {}
+    foreach line [lrange $lines 1 end] {
+      lassign [split $line ,] name cell x y orientation status inputs
+      lappend listed $name
+      set cells [get_cells -quiet $scope$name]
+      if {[llength $cells] != 1} {
+        mismatch "spares/$level.csv lists $name, which the netlist lacks"
+        continue
+      }
+      if {[get_property $cells ref_name] ne $cell} {
+        mismatch "spares/$level.csv lists $name as $cell, the netlist as [get_property $cells ref_name]"
+      }
+      if {$status ne "FIRM" || ![is_number $x] || ![is_number $y]} {
+        mismatch "spares/$level.csv places $name at '$x' '$y' as '$status'"
+      }
+      if {![string match $::env(CHECK_SPARE_TIE)* $cell]} {
+        incr spares
+      }
+      foreach pair $inputs {
+        lassign [split $pair =] pin net_name
+        set net [get_nets -quiet -of_objects [get_pins -quiet $scope$name/$pin]]
+        set found [expr {[llength $net] == 1 ? [get_full_name $net] : ""}]
+        if {$found ne "$scope$net_name"} {
+          mismatch "spares/$level.csv has $name/$pin on '$net_name', the netlist on '$found'"
+        }
+      }
+    }
+    set in_netlist [llength [get_cells -quiet $scope$::env(CHECK_SPARE_PREFIX)*]]
+    if {$in_netlist != [llength $listed]} {
+      mismatch "spares/$level.csv lists [llength $listed] cells, the netlist holds $in_netlist"
+    }
+    if {$spares < $minimum} {
+      mismatch "spares/$level.csv lists $spares spare cells, at least $minimum planned"
+    }
+    note "spares $level: $spares spare cells and [expr {[llength $listed] - $spares}] tie cells listed, every one in the netlist on the listed nets"
+  }
+
   # Compare the abstract's pins with the netlist's ports
   puts "handoff check: LEF"
   read_lef -library $dir/lef/cle_top.lef
