@@ -209,12 +209,12 @@ global placement.
        30.1 um from their nearest complete cluster, and 5 of the top's
        14,979 at up to 51.8 um (u_regs.cfg_shift[5])
      - high
-     - The stage measures every flop against its legalized clusters, as the
-       check does, and adds a site wherever a flop is still beyond 30 um.
-       The pitch and the trial's counts in the plan are derived again from
-       the largest spread seen
-     - The spare check on the stage's output at both levels, with the
-       distance check passing before the self-test is counted
+     - The pitch is 22 um. After legalizing the lattice's clusters the
+       stage measures every flop against them, as the check does, and adds
+       a cluster at the first flop beyond 27 um until none is, which leaves
+       3 um for flops that move after global placement
+     - The spare check on the placed and routed DEFs of both levels, and
+       the self-test, which now needs the unchanged top to pass
    * - P2
      - The stage reads global placement, where 64 of the top's flops lie
        off the rows and 24 of them more than 10 um away, over partition P1
@@ -225,12 +225,12 @@ global placement.
        and the top's 1,574 spares of the plan count positions that detailed
        placement then changes
      - medium
-     - The stage moves every flop onto its nearest row before it lays and
-       covers the lattice, and no two sites are kept within one pitch of
-       each other unless a flop needs both
-     - The stage's log on the top, with no two clusters within 26 um of
-       each other and no flop off the rows, then the spare check on the
-       placed top
+     - The stage moves every flop that lies off the rows onto its nearest
+       row before it lays the lattice. Clusters are added one at a time, at
+       a flop that the legalized clusters leave short, so no site is added
+       for a flop that another added cluster already serves
+     - The stage's log (flops moved onto their rows, clusters added), then
+       the spare check on the placed and routed top
    * - P3
      - The reach rule gives one cluster for each flop, which is 24 gates and
        2 flops of its clock, while the plan promises a fix of tens of gates
@@ -240,12 +240,13 @@ global placement.
        (u_regs) 25 gates and 3 clk_core flops. A ring fix of 30 gates and 3
        ring_clk flops at the ring node needs new base layers
      - medium
-     - The plan sets a capacity target for each expected fix area (ring
-       node, both FIFO port sides, the partition's step and drain control),
-       at least 48 gates and 4 flops of the area's clock within 30 um, and
-       the stage adds clusters there until it holds
-     - The spare check reports the gates and spare flops of the right clock
-       within 30 um of each area, and fails below the target
+     - Every flop, and so every fix area, must have at least 48 spare
+       gates and 4 spare flops of its own clock in clusters within 60 um,
+       two clusters' worth, and the stage adds clusters until it holds.
+       Holding two whole clusters within 30 um of every flop would double
+       the count, and a control fix tolerates 60 um of wire
+     - The spare check's capacity item on the placed and routed DEFs of
+       both levels, which fails below the target
    * - P4
      - The self-test removes cluster 00 from the placed top and passes if
        the distance check fails. It never asks the unchanged top to pass,
@@ -253,8 +254,8 @@ global placement.
        passes whether or not the removed cluster was noticed
      - medium
      - The self-test first runs the check on the unchanged top and requires
-       a pass, then requires the removed cluster's own flops in the failure
-       list
+       a pass, then removes the cluster that is the only one within reach
+       of the most flops and requires the distance check to fail
      - ``spare-check-selftest`` on the placed top, with both runs in its log
    * - P5
      - The plan exempts spare flops from the floorplan check's chain count
@@ -263,11 +264,12 @@ global placement.
        SDFHx1 (206 at the top, 66 in each partition) fail it with 470 more
        scan flops in the netlist than on chains
      - medium
-     - The plan names the scan shift check too. Both tracers leave out flops
-       with the spare prefix only where SI, SE and D lie on a spare tie net,
-       and count them apart
-     - ``scan-shift`` on both routed levels, and a self-test case with a
-       spare flop spliced into a chain, which must fail
+     - The plan names the scan shift check too. The scan shift tracer
+       leaves out a flop with the spare prefix only where its SI, SE and D
+       lie on spare tie nets, and counts it apart; the floorplan check's
+       tracer leaves spare flops out of its count, and the spare check holds
+       every input of every spare to a tie cell
+     - ``scan-shift`` on both routed levels
    * - P6
      - Every spare flop is an SDFHx1, which has no asynchronous set or
        reset. The top holds 20 DFFASRHQNx1 and the partition 2, on the reset
@@ -275,7 +277,8 @@ global placement.
        FIFO side, which the plan names as an expected fix area, finds no
        flop that can take an asynchronous reset
      - low
-     - The plan either places one DFFASRHQNx1 in each cluster near the reset
-       synchronizers and the FIFOs' reset handshakes, or says that such a
-       fix is not a metal-only fix
-     - The spare list of the top, with the cell of each spare flop
+     - A cluster gets one DFFASRHQNx1 on each clock root whose flops with
+       an asynchronous set or reset lie within 30 um, with SETN and RESETN
+       tied high through a TIEHIx1 and D tied low
+     - The spare check's reset_distance item on both levels, and the spare
+       list of the top

@@ -12,10 +12,12 @@ partition placement and the pin tables stay Release 2.0's.
 Plan
 ----
 
-This plan was committed before the layout scripts changed. Its trial
-figures come from the spare stage run on Release 2.0's global placement of
+This plan was committed before the layout scripts changed. Its first
+figures came from the spare stage run on Release 2.0's global placement of
 each level (``3_3_place_gp.odb`` of the development build at commit
-87aadc5), before the stage joined the flow.
+87aadc5). The plan was then corrected where the placed levels and a
+reading of it by a reader who did not write it (design review, P1 to P6)
+showed faults, and its table comes from the stage in the flow.
 
 Cluster mix
 ~~~~~~~~~~~
@@ -60,6 +62,10 @@ of the same kinds of logic.
    * - SDFHx1
      - 2 on each clock root in reach
      - a register, of the same scan flop as the design's own
+   * - DFFASRHQNx1
+     - 1 on each clock root whose flops with a reset are in reach
+     - a register with an asynchronous set or reset, for a fix to a reset
+       synchronizer or a FIFO side's reset hand-over
 
 That is 24 gates and 2 flops for each clock root. The ``xp`` and ``x1p``
 sizes, which the flow keeps out of the design, stay out here too. RVT is
@@ -74,29 +80,47 @@ gates to the ungated net. In the partition that is always clk_core. At
 the top, clusters near the ingress FIFO's write side, the egress FIFO's
 read side and the ring node also get pairs on s_axis_aclk, m_axis_aclk and
 ring_clk, so that a fix on a port side finds registers of its own clock.
+Where flops with an asynchronous set or reset (the reset synchronizers,
+DFFASRHQNx1) lie within 30 um, the cluster also gets one DFFASRHQNx1 on
+their root.
 
 Count and grid
 ~~~~~~~~~~~~~~
 
 Every flop must lie within 30 um (Manhattan) of a complete cluster, that
-is one with the whole gate mix and a flop pair on that flop's own root. A
-diamond lattice covers the plane with the fewest points for a Manhattan
+is one with the whole gate mix and a flop pair on that flop's own root,
+measured to the cluster's farthest cell. A single cluster is 24 gates,
+while a fix may need tens of gates and a few flops, so every flop must
+also have at least 48 spare gates and 4 spare flops of its own clock in
+the clusters within 60 um, two clusters' worth. Holding two whole
+clusters within 30 um of every flop would double the count, and 60 um of
+wire costs a control fix little.
+
+A diamond lattice covers the plane with the fewest points for a Manhattan
 reach: points stand on rows a pitch apart, a pitch apart within a row at
 twice the pitch, every other row shifted by one pitch, so each point covers
-the diamond of radius one pitch. The pitch is 26 um, which leaves 4 um for
-the cells of a cluster, legalized around the point, and for a point that
-moves onto the nearest row when it falls in a macro halo or a keep-out.
-Only points with a flop within one pitch are kept, and a further site is
-added at any flop that no kept point covers.
+the diamond of radius one pitch. Only points with a flop within one pitch
+are kept. Once the lattice's clusters are legalized, the stage measures
+every flop against them as the check does, and adds a cluster at the first
+flop that lies beyond 27 um of a complete cluster, or that lacks the
+capacity above, until no flop does. The 3 um left from the reach are for
+flops that move in resizing, detailed placement and the tree.
 
-.. list-table:: Trial of the stage on Release 2.0's global placement
+The pitch was found from the placed levels. The plan first set it at
+26 um, and the first placed partition then left 66 of 23,251 flops at
+30.1 um, since a legalized cluster spreads up to 8 um from its point and
+flops moved after the sites were chosen. At 24 um with added sites the
+partition needed 23 added clusters (59 in all), and at 22 um 3 (44 in
+all), at the top 2 (54 in all), which is the pitch kept.
+
+.. list-table:: The stage in the flow of Release 2.0's netlists, pitch 22 um
    :header-rows: 1
 
    * - Level
      - Cells at synthesis
      - 1% of that
      - Lattice points
-     - Sites added
+     - Clusters added
      - Clusters
      - Spare gates and flops
      - Tie cells
@@ -104,34 +128,35 @@ added at any flop that no kept point covers.
    * - cle_part
      - 72,701
      - 728
-     - 31
-     - 2
-     - 33
-     - 792 + 66 = 858 (1.18%)
-     - 132
-     - 120.3 um2
+     - 41
+     - 3
+     - 44
+     - 1,056 + 89 = 1,145 (1.57%)
+     - 177
+     - 160.8 um2
    * - cle_top
      - 47,982
      - 480
-     - 46
-     - 11
-     - 57
-     - 1,368 + 206 = 1,574 (3.28%)
-     - 266
-     - 243.0 um2
+     - 52
+     - 2
+     - 54
+     - 1,296 + 196 = 1,492 (3.11%)
+     - 257
+     - 230.8 um2
 
-The partition's count is set by the 1% bar and the top's by the grid,
-since the top's flops are spread over the channels, the west and north
-strips and the top region. The spare area adds 0.4 points of utilization
-to the partition, whose placement may grow ten points over its 63%, and
-less than that to the top's rows.
+The partition's count is set by the grid as much as by the 1% bar, and the
+top's by the grid, since the top's flops are spread over the channels, the
+west and north strips and the top region. The spare area adds 0.7 points
+of utilization to the partition's rows, whose placement may grow ten
+points over its 63%, and 0.7 points to the top's.
 
 Power is estimated from Release 2.0's top, where the clock network and the
 clock pins of about 4,700 ungated flops draw about 15 mW, or about 3 uW a
-flop. The spare flops (66 in each partition and 206 at the top, 470 in all)
-then add about 1.4 mW at clk_core's rate, less for the ring_clk pairs, and
-the tied gates only leakage, which is below 0.01 mW at TT. The top's power
-on the workload is expected near 257 mW against the goal of 270.0 mW.
+flop. The spare flops (89 in each partition and 196 at the top, 552 in
+all) then add about 1.7 mW at clk_core's rate, less for the port and ring
+clocks, and the tied gates only leakage, which is below 0.01 mW at TT. The
+top's power on the workload is expected near 257 mW against the goal of
+270.0 mW.
 
 Placement
 ~~~~~~~~~
@@ -141,6 +166,9 @@ run after global placement at each level. The stage keeps the database
 without spares as ``3_3_place_function.odb`` and writes its result as the
 global placement that resizing and detailed placement continue from.
 
+- Flops that global placement left off the rows (over a macro, at the top
+  over a partition) are taken at the nearest row, where detailed
+  placement will put them, before the lattice is laid.
 - The lattice is laid over the core and its points moved onto the nearest
   row, so that no site lies in the notch, the PLL keep-out (a placement
   blockage with its rows cut), a macro halo or between rows. The channels
@@ -150,10 +178,12 @@ global placement that resizing and detailed placement continue from.
   placed cells are locked, and detailed placement legalizes the spares
   alone into free sites around the point. The spares are then fixed, and
   the other cells return to placed.
-- Every input of a spare gate or flop is tied low through a TIELOx1 of the
-  cluster, at most 16 inputs a tie cell, and every output is left
-  unconnected. Outputs left open cost nothing in LVS, and no net with a
-  single pin is written.
+- Every input of a spare is tied low through a TIELOx1 of the cluster, at
+  most 16 inputs a tie cell, except SETN and RESETN of the reset flop,
+  which a TIEHIx1 holds high. Every output is left unconnected, so no net
+  with a single pin is written. Each tie net is named after its tie cell
+  with ``_y`` added, since a parasitics reader takes a net node that
+  shares a cell's name for a pin of that cell.
 - Names start with ``spare_``, then the cluster number and the cell
   (``spare_07_nand2x1_1``, ``spare_07_flop_25``, ``spare_07_tie_2``), so
   that every script finds the spares by one query.
@@ -175,17 +205,24 @@ Checks
 ``scripts/check_spares.tcl`` reads a placed or routed DEF and holds the
 level to this plan: the count against 1% of the cells at synthesis, the
 mix in every cluster, the distance from every flop to the farthest cell of
-its nearest complete cluster, every spare input on a tie cell and every
-output open, every spare fixed, spare flops on an ungated root, and no
-spare in a blockage, a macro halo or off the rows. It also gives
-utilization with the function's cells and the spares apart. It runs on
-the placed DEF with the floorplan check and on the routed DEF with the
-layout check, and must fail on a copy of the placed top with one cluster
-removed. The floorplan check's scan tracer leaves the spare flops out of
-its count of flops to be chained.
+its nearest complete cluster, the same for flops with a reset and the
+spare reset flops, the capacity within 60 um, every spare input on a tie
+cell of the planned level and every output open, every spare fixed, spare
+flops on an ungated root, and no spare in a blockage, a macro halo or off
+the rows. It also gives utilization with the function's cells and the
+spares apart. It runs on the placed DEF with the floorplan check and on
+the routed DEF of both levels as ``make spare-check``. ``make
+spare-check-selftest`` requires the placed top to pass and a copy of it
+without the cluster that is the only one within reach of the most flops
+to fail the distance check.
+
+Both scan tracers leave the spare flops out of the flops that must be on
+a chain: the floorplan check counts them apart, and the scan shift check
+does so only for a spare flop whose SI, SE and D lie on spare tie nets.
 
 ``make handoff`` adds a spare list for each level (instance, cell,
-location, and the clock or tie net of each input) and reads it back.
+location, status, and the net on each input, which is the clock or a tie
+net) and reads it back against the handed-over netlists.
 
 The partition's and the top's LEF must equal Release 2.0's, since the
 spares lie inside the outline and under the abstract's blockages.
@@ -209,7 +246,11 @@ These targets were fixed before the first sign-off run of Release 2.1.
    * - Spare cells, cle_top
      - at least 480 (1% of 47,982), measured the same way
    * - Reach
-     - every flop within 30 um of a complete cluster, at both levels
+     - every flop within 30 um of a complete cluster, every flop with a
+       reset within 30 um of a spare flop with one, at both levels
+   * - Capacity
+     - at least 48 spare gates and 4 spare flops of its own clock within
+       60 um of every flop
    * - Ties, placement, keep-outs
      - every input tied, every output open, every spare fixed, none in a
        blockage, halo or off the rows
