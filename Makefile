@@ -318,13 +318,27 @@ floorplan-check-selftest: $(TOP_RESULTS)/3_place.def
 	  echo "floorplan-check-selftest: bypassed lockup latches failed the scan check, as they must"
 
 # Pictures of the placed levels, reduced to a few colours for runs/
-pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png runs/cle_top_route.png
+pictures: runs/cle_part_place.png runs/cle_top_place.png runs/cle_part_route.png runs/cle_top_route.png \
+  runs/cle_part_spares.png runs/cle_top_spares.png
 
 runs/%_place.png: $(call content,$(FLOW_BUILD)/%_place.png)
 	magick $(FLOW_BUILD)/$*_place.png -resize 640x640 -colors 32 -strip $@
 
 runs/%_route.png: $(call content,$(FLOW_BUILD)/%_route.png)
 	magick $(FLOW_BUILD)/$*_route.png -resize 640x640 -colors 32 -strip $@
+
+runs/%_spares.png: $(call content,$(FLOW_BUILD)/%_spares.png)
+	magick $(FLOW_BUILD)/$*_spares.png -resize 640x640 -colors 32 -strip $@
+
+# The routed levels with their spare clusters marked
+$(FLOW_BUILD)/cle_part_spares.png: $(call content,$(PART_RESULTS)/6_final.gds)
+	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	PICTURE_HIGHLIGHT="spare_*" PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
+$(FLOW_BUILD)/cle_top_spares.png: $(call content,$(TOP_RESULTS)/6_final.gds)
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
+	PICTURE_HIGHLIGHT="spare_*" PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
 $(FLOW_BUILD)/cle_part_place.png: $(call content,$(PART_RESULTS)/3_place.def)
 	PICTURE_DEF=$(PART_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef" \

@@ -31,6 +31,13 @@ unchanged. Its Liberty, netlists, SPEF, SDC and GDS are new. The scan chains
 16 to 19 changed length, and chains 17 to 19 now pass through a lockup latch
 (Scan).
 
+Release 2.1 adds clusters of spare cells to both levels for metal-only
+fixes (Spare cells), and lays both levels out again from Release 2.0's
+netlists at synthesis. Its LEF and the partition's equal Release 2.0's,
+and its pins, outline, power grid, SRAM and partition placement and scan
+chains are unchanged. Its Liberty, netlists, SPEF, SDC and GDS are new,
+and the hand-off adds a list of the spares of each level.
+
 Outline and notch
 -----------------
 
@@ -446,6 +453,30 @@ Note the following limits of the timed modes:
 - scan_en is a constant in both timed modes, so its change between shift and
   capture is not timed.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a fix of tens of gates
+and a few flops can be made in metal only, anywhere on either level. Each
+cluster holds NAND2x1, NOR2x1 (3 each), NAND3x1, NOR3x1, AOI21x1, OAI21x1,
+INVx1 (2 each), AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1, INVx3, BUFx2 and
+BUFx4 (1 each), all RVT, with a pair of SDFHx1 on each clock root whose
+flops lie within 30 um, and a DFFASRHQNx1 where flops with an asynchronous
+set or reset lie within 30 um. Every flop of a level lies within 30 um of a
+whole cluster that has spare flops on its own clock, and has at least 48
+spare gates and 4 spare flops of its clock within 60 um (`Spare cells
+<../runs/spare-cells.rst>`_).
+
+Every spare input is tied, low through a TIELOx1 of the cluster, or high
+through a TIEHIx1 for the set and reset pins of DFFASRHQNx1, and every
+output is open. Spare flops are clocked from the ungated root of their
+clock, on the clock tree, and their SI, SE and D pins are tied low, so
+they join no scan chain. A fix that puts a spare flop to use joins SE to
+scan_en and splices SI and QN into a chain in metal. Spares are fixed in
+place and named ``spare_NN_...`` by cluster, and ``spares/cle_top.csv``
+and ``spares/cle_part.csv`` of the hand-off list each one with its cell,
+location and input nets.
+
 Views
 -----
 
@@ -486,6 +517,10 @@ are the ones this block was built with, copied unchanged.
    * - pll
      - PLL views
      - LEF, Liberty and port stub of cle_pll, unchanged
+   * - spares
+     - Spare lists
+     - One CSV file a level: instance, cell, location in um, placement
+       status and the net on each input (the clock or a tie net)
    * - MANIFEST
      - List
      - Size and SHA-256 of every file

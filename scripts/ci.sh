@@ -45,7 +45,7 @@ step gds-part
   step equiv-part
 ) &
 partition_checks=$!
-for target in ${CI_FLOW_TARGETS:-views-part gds-top floorplan-check flow-check early-top equiv-top}; do
+for target in ${CI_FLOW_TARGETS:-views-part gds-top floorplan-check spare-check spare-check-selftest flow-check early-top equiv-top}; do
   step "$target"
 done
 
@@ -56,4 +56,4 @@ passed=$(grep -c ' passed$' "$results")
 failed=$(grep -c ' FAILED$' "$results")
 echo "ci: failed steps: $(grep ' FAILED$' "$results" | cut -d' ' -f1 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
