@@ -134,12 +134,15 @@ $(PART_DIR)/synth/cle_part.v: $(call content,$(RTL_FILES) $(PART_SDC) $(SYNTH_SC
 	SYNTH_KEEP_CELLS="*u_icg*" \
 	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# The partition is a black box here; its placed view gives the arcs when it exists.
-$(TOP_DIR)/synth/cle_top.v: $(call content,$(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(PART_VIEWS)/cle_part_ss.lib)
+# The partition is a black box here, timed by Release 2.0's view of it, so
+# that a partition laid out again leaves the top's netlist as released. The
+# layout and sign-off of the top take the partition's own views.
+TOP_SYNTH_PART_LIB ?= views/release-2.0/cle_part_ss.lib
+$(TOP_DIR)/synth/cle_top.v: $(call content,$(RTL_FILES) $(PLL_STUB) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SYNTH_PART_LIB))
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
-	SYNTH_MACRO_LIB_FILES="$(SRAM_LIBS) $(call pll_lib,ss) $(wildcard $(PART_VIEWS)/cle_part_ss.lib)" \
+	SYNTH_MACRO_LIB_FILES="$(SRAM_LIBS) $(call pll_lib,ss) $(TOP_SYNTH_PART_LIB)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE_DIRS="rtl" SYNTH_PARAMETERS="" \
 	SYNTH_BLACKBOXES="cle_part cle_pll" SYNTH_SOURCES="$(RTL_FILES) $(PLL_STUB)" SDC_FILE=$(TOP_SDC) SYNTH_SDC_DIRS=$(SDC_HELPERS) \
 	SYNTH_KEEP_CELLS="*clock_mux.u_* *u_icg*" \
