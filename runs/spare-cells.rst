@@ -199,6 +199,19 @@ global placement that resizing and detailed placement continue from.
   join SE to the scan enable and splice SI and QN into the nearest chain
   in metal.
 
+Netlists at synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels keep Release 2.0's netlists at synthesis. The partition's
+depends only on the RTL and its constraints, and comes out byte-equal to
+2.0's (72,701 cells). The top is synthesized with the partition as a black
+box timed by its SS view, and the first spare build, which took the view
+of the partition laid out again with spares, gave 47,568 cells in place of
+2.0's 47,982. The top is therefore synthesized against Release 2.0's SS
+view of the partition, committed in ``views/release-2.0``, and its netlist
+comes out byte-equal to 2.0's. Placement, the clock tree, repair and
+sign-off of the top take the new partition's own views.
+
 Checks
 ~~~~~~
 
