@@ -246,13 +246,18 @@ $(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb)
 
 # The top's routed repair runs as a timing ECO on the routed database, in a
 # session of its own, and its result becomes the routed database.
+# It aims 30 ps past setup, because sign-off and flat timing derate the long
+# clock path to a port's reference register, which this session reads 13 ps
+# more kindly: with the spares of Release 2.1 the repair left m_axis_tdata[17]
+# at +14.5 ps here, +1.5 ps in sign-off and -6.0 ps in flat timing.
+TOP_ROUTE_SETUP_MARGIN ?= 30
 TOP_ECO = CORNERS="slow fast" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   SLOW_LIB_FILES="$(call corner_libs,SS) $(SRAM_LIBS) $(PART_VIEWS)/cle_part_ss.lib $(abspath $(call pll_lib,ss))" \
   FAST_LIB_FILES="$(call corner_libs,FF) $(SRAM_LIBS) $(PART_VIEWS)/cle_part_ff.lib $(abspath $(call pll_lib,ff))" \
   ECO_DB_IN=$(TOP_RESULTS)/5_route.odb ECO_DB_OUT=$(TOP_RESULTS)/5_4_eco.odb ECO_REPAIR_SCRIPT=$(PNR_ROUTE_REPAIR) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   LEVEL_SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC)) \
-  ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=10 ROUTE_SLEW_AIM=160 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=10 ROUTE_SLEW_AIM=160 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   FLOW_DIR=$(abspath flow)
 
 $(TOP_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/route_eco.tcl $(PNR_ROUTE_REPAIR) \
