@@ -277,3 +277,66 @@ These targets were fixed before the first sign-off run of Release 2.1.
        partition tree 310 ps
    * - Abstracts
      - both levels' LEF equal to Release 2.0's
+
+Results
+-------
+
+The figures below come from the development build of the commit that
+Release 2.1 was run on, whose layouts are the release's, and the spare
+check on its routed DEFs (``make spare-check``).
+
+.. list-table:: Spares on the routed levels
+   :header-rows: 1
+
+   * - Item
+     - cle_part
+     - cle_top
+   * - Clusters (lattice points and added)
+     - 44 (41 and 3)
+     - 56 (54 and 2)
+   * - Spare gates and flops
+     - 1,056 + 89 = 1,145 (target at least 728)
+     - 1,344 + 206 = 1,550 (target at least 480)
+   * - Spare flops by clock
+     - 88 SDFHx1 and 1 DFFASRHQNx1 on clk_core
+     - 192 SDFHx1 and 14 DFFASRHQNx1 on clk_core, s_axis_aclk,
+       m_axis_aclk and ring_clk
+   * - Tie cells
+     - 177
+     - 268
+   * - Farthest flop from a complete cluster
+     - 26.7 um (target at most 30 um)
+     - 26.3 um
+   * - Farthest flop with a reset from a spare flop with one
+     - 12.0 um
+     - 23.5 um
+   * - Fewest spare gates and flops of the own clock within 60 um
+     - 72 and 6 (target at least 48 and 4)
+     - 48 and 4
+   * - Spare and tie area, share of the rows
+     - 160.8 um2, 0.70%
+     - 240.5 um2, 0.71%
+
+Every spare input is on a tie cell of the planned level, every output is
+open, every spare is fixed, every spare flop is on an ungated root, and no
+spare lies in a blockage, a macro halo or off the rows, at both levels.
+``make spare-check-selftest`` passed the placed top and failed the copy
+without cluster 32, the only cluster within reach of 740 flops, with 740
+flops beyond 30 um (the farthest 38.7 um). The scan shift tracer, given a
+copy of the partition's netlist with the SI pin of spare_00_flop_24 moved
+from its tie net to scan_en, failed with "1 spare flops not tied off".
+
+Equivalence
+~~~~~~~~~~~
+
+Both routed netlists, spares and all, were proved equal to the RTL
+(``make equiv-part equiv-top``, exit 0, EQUIVALENT). The checker compares
+the outputs (67 at the partition, 85 at the top) and the pins of the
+macros (556 and 2,286) with the registers free, not paired one to one.
+The spare flops stand as extra state on the netlist's side only, 89 in
+the partition and 206 at the top, and reach no compared point, since their
+outputs are open. The spare gates' open outputs feed nothing, so they lie
+in no compared cone and the checker never looks at them. Their inputs are
+the tie cells' constants. A spare that a later fix connects then lies in a
+compared cone and is proved like any other cell.
+
