@@ -70,7 +70,7 @@ The top's own flops and SRAMs are balanced to the partitions' latency, so that
 a register at the top and a register in a partition see about the same
 arrival. The latest sink of the block is therefore a sink at the top.
 
-.. list-table:: Run: Release 2.0's top (``make insertion-delay`` on the layout of commit ee58441), latest sink of each segment
+.. list-table:: Run: Release 2.1's layouts (``make insertion-delay`` on the development build of commit 619c669), latest sink of each segment
    :header-rows: 1
 
    * - Segment
@@ -80,32 +80,42 @@ arrival. The latest sink of the block is therefore a sink at the top.
      - FF
    * - Bypass mux and clock root, CLKOUT to the mux output
      - 45 ps
-     - 37.4 ps
-     - 26.0 ps
-     - 19.7 ps
+     - 38.1 ps
+     - 26.3 ps
+     - 19.9 ps
    * - Trunk, mux output to the partition clock pin (worst copy)
      - 225 ps
-     - 192.2 ps
-     - 157.0 ps
-     - 138.8 ps
+     - 222.1 ps
+     - 181.1 ps
+     - 159.4 ps
    * - Partition tree, clock pin to its latest sink (worst copy)
      - 310 ps
-     - 270.6 ps
-     - 216.2 ps
-     - 187.7 ps
+     - 298.2 ps
+     - 237.2 ps
+     - 204.8 ps
    * - Latest sink of the block from CLKOUT
      - 640 ps
-     - 500.2 ps (a partition's tap-profile SRAM)
-     - 399.1 ps (the same SRAM)
-     - 346.2 ps (a partition register)
+     - 571.6 ps (a sequence-store SRAM at the top)
+     - 447.5 ps (the same SRAM)
+     - 384.1 ps (a partition register)
    * - Left of 640 ps
      -
-     - 139.8 ps
-     - 240.9 ps
-     - 293.8 ps
+     - 68.4 ps
+     - 192.5 ps
+     - 255.9 ps
 
-The check found 105,137 sinks on clk_core, 23,255 in each partition and
-12,117 at the top, and every one is within 640 ps at each corner. Every
+The spare flops of Release 2.1 (89 in each partition, 206 at the top) are
+sinks of the trees. Against Release 2.0 (SS: mux and root 37.4 ps, trunk
+192.2 ps, partition tree 270.6 ps, latest sink 500.2 ps) the partition tree
+grew by 27.6 ps and the trunk by 29.9 ps, and the trunk keeps 2.9 ps of its
+budget. The partition's tree now reaches 44 clusters spread over its whole
+core, where Release 2.0's reached only the function's flops. Why the trunk
+grew was not traced. Its tree also feeds the top's own sinks, the top's
+spare flops among them, and those are balanced to the routed partition's
+latency, which grew by about the same amount.
+
+The check found 105,613 sinks on clk_core, 23,344 in each partition and
+12,237 at the top, and every one is within 640 ps at each corner. Every
 segment is within its budget. Release 1.1 measured 63.4 ps for the mux and
 root at SS, over its budget: a BUFx16f that the tree builder put between
 CLKOUT and the mux took 14.9 ps, and the clock mux wrapper's AO22x1 took
@@ -115,7 +125,7 @@ with AO22x2 and joins the mux to CLKOUT directly, after the tree is built
 balanced to the partitions' arrival, and 8,114 of them sit behind the top's
 clock gates.
 
-.. list-table:: The top's clk_core sinks behind a clock gate and on no gate (same run)
+.. list-table:: The top's clk_core sinks behind a clock gate and on no gate (same run; Release 2.0 at SS: 459.1 to 480.7 ps behind a gate, 457.5 to 493.3 ps on none)
    :header-rows: 1
 
    * - Corner
@@ -124,20 +134,20 @@ clock gates.
      - Behind a gate, skew
      - On no gate, skew
    * - SS
-     - 459.1 to 480.7 ps
-     - 457.5 to 493.3 ps
-     - 81.1 ps
-     - 94.0 ps
+     - 525.4 to 541.7 ps
+     - 524.7 to 571.6 ps
+     - 84.4 ps
+     - 114.8 ps
    * - TT
-     - 352.9 to 368.8 ps
-     - 352.0 to 386.8 ps
-     - 60.3 ps
-     - 78.4 ps
+     - 411.1 to 423.2 ps
+     - 410.1 to 447.5 ps
+     - 64.3 ps
+     - 87.9 ps
    * - FF
-     - 294.6 to 309.8 ps
-     - 295.3 to 329.9 ps
-     - 51.0 ps
-     - 70.2 ps
+     - 348.0 to 362.1 ps
+     - 348.0 to 380.4 ps
+     - 57.9 ps
+     - 74.0 ps
 
 Skew is the latest late arrival less the earliest early one in the group,
 derates included. Release 1.1's figures were 576.0 ps at SS for the latest

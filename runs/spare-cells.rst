@@ -340,3 +340,108 @@ in no compared cone and the checker never looks at them. Their inputs are
 the tie cells' constants. A spare that a later fix connects then lies in a
 compared cone and is proved like any other cell.
 
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 2.0's figures are those of its release run (commit ee58441), and
+Release 2.1's those of the whole sign-off runs with ``--record`` and the
+own checks on the development build of commit 619c669.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cle_part 2.0
+     - cle_part 2.1
+     - cle_top 2.0
+     - cle_top 2.1
+   * - Cells at synthesis
+     - 72,701
+     - 72,701
+     - 47,982
+     - 47,982
+   * - Placed cells (sign-off), spares and ties included in 2.1
+     - 81,988
+     - 84,398
+     - 73,502
+     - 75,266
+   * - Cell area
+     - 13,699 um2
+     - 13,983 um2
+     - 11,205 um2
+     - 11,438 um2
+   * - Utilization (sign-off)
+     - 65.76%
+     - 66.72%
+     - 68.46%
+     - 68.57%
+   * - Setup at SS, func
+     - +18.0 ps
+     - +15.0 ps
+     - +16.7 ps
+     - +27.6 ps
+   * - Setup at FF, func
+     - +114.8 ps
+     - +118.2 ps
+     - +267.8 ps
+     - +258.8 ps
+   * - Hold at SS, func
+     - +28.2 ps
+     - +23.9 ps
+     - +30.4 ps
+     - +28.1 ps
+   * - Hold at FF, func and shift
+     - +12.0 ps
+     - +4.2 ps (an input port path; registers +12.1 ps)
+     - +11.9 ps
+     - +10.6 ps
+   * - Insertion delay at SS, latest sink from CLKOUT
+     - partition tree 270.6 ps
+     - partition tree 298.2 ps
+     - 500.2 ps (trunk 192.2 ps)
+     - 571.6 ps (trunk 222.1 ps)
+   * - Static IR, VDD and VSS
+     - 0.41%, 0.39%
+     - 0.48%, 0.41%
+     - 1.48%, 0.94%
+     - 1.51%, 0.93%
+   * - Power on the workload (the top's includes the partitions)
+     - 44.66 mW
+     - 45.56 mW
+     - 255.50 mW
+     - 260.04 mW
+
+The spares cost about 0.9 mW in each partition, most of it in the clock
+network (3.79 to 4.48 mW), and the top's power on the workload rose by
+4.5 mW, against the plan's estimate of about 1.7 mW: the estimate counted
+the spare flops' clock pins and left out the clock buffers that the trees
+added to reach them. The goal of 270.0 mW holds with 10.0 mW to spare.
+
+The partition's setup at SS fell by 3 ps and its hold at FF to +4.2 ps,
+on the input register of seq_phase0[7], whose budget gives data at the pin
+no later than the clock. The partition's tree is 27.6 ps longer, so that
+register is clocked later against the same budget. Its register-to-register
+hold is +12.1 ps, as in 2.0, and in flat timing across both levels, where
+that input comes from the top's registers, hold is +11.4 ps at FF at worst.
+
+The top's setup improved, since its routed repair now aims 30 ps past
+setup. With the aim of 10 ps of Release 2.0, the first top with spares
+ended at +1.5 ps in sign-off and -6.0 ps in flat timing on
+m_axis_tdata[17], an output whose budget counts from the reference
+register's clock, a long and derated path that the repair's own timing
+read 13 ps more kindly (+14.5 ps). Now the same path is +27.6 ps in
+sign-off and +21.2 ps in flat timing.
+
+What was not done
+~~~~~~~~~~~~~~~~~
+
+- The spare flops' clock cost was estimated from clock pins alone. The
+  measured rise is given above, and no spare flop was put on a tied clock
+  pin to compare.
+- The trunk's growth of 29.9 ps at SS was not traced. It keeps 2.9 ps of
+  its 225 ps budget.
+- No metal-only fix was tried on the spares. The capacity target says what
+  a fix can find within 60 um; that a real fix routes within its timing
+  was not shown.
+- The top's spare picture shows clusters as small marks at this scale; the
+  spare lists of the hand-off give every location.

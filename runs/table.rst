@@ -308,3 +308,39 @@ routing.
      - 333 over at global route, none after detailed routing
      - 0 (deck and router)
      - 216,678 um2 die, 11,205 um2 cells
+   * - `Spare cells <spare-cells.rst>`_, first partition with spares
+     - cle_part
+     - whole sign-off, SIGNOFF FAIL: tie nets named as their tie cells broke the parasitics and every check that reads the netlist; the rest passed
+     - not read
+     -
+     - not read
+     - not read
+     - 0 (router)
+     - 30,297 um2 die
+   * - `Spare cells <spare-cells.rst>`_, whole run with ``--record``
+     - cle_part
+     - whole sign-off, SIGNOFF PASS, 28 checks
+     - +15.0 ps
+     - 0
+     - +4.2 ps
+     - none left after detailed routing
+     - 0 (deck and router)
+     - 30,297 um2 die, 13,983 um2 cells
+   * - `Spare cells <spare-cells.rst>`_, top with spares, routed repair aiming 10 ps
+     - cle_top
+     - whole sign-off with ``--record``, SIGNOFF PASS, 29 checks, but flat timing -6.0 ps at SS; its record was replaced by the next run's
+     - +1.5 ps
+     - 0
+     - +10.7 ps
+     - none left after detailed routing
+     - 0 (router)
+     - 216,678 um2 die
+   * - `Spare cells <spare-cells.rst>`_, whole run with ``--record``, repair aiming 30 ps
+     - cle_top
+     - whole sign-off, SIGNOFF PASS, 29 checks; power 260.04 mW
+     - +27.6 ps
+     - 0
+     - +10.6 ps
+     - none left after detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
