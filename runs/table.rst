@@ -344,3 +344,21 @@ routing.
      - none left after detailed routing
      - 0 (deck and router)
      - 216,678 um2 die, 11,438 um2 cells
+   * - `Release 2.1 <release-2.1.rst>`_
+     - cle_part
+     - whole sign-off at the release bars, SIGNOFF PASS, 29 checks
+     - +15.0 ps
+     - 0
+     - +4.2 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 30,297 um2 die, 13,983 um2 cells
+   * - `Release 2.1 <release-2.1.rst>`_
+     - cle_top
+     - whole sign-off at the release bars, SIGNOFF PASS, 30 checks; power 260.04 mW
+     - +27.6 ps
+     - 0
+     - +10.6 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
