@@ -178,18 +178,29 @@ its own output folder (``signoff run ... --only drc --seed N``).
      - 437 of 2,183
      - 0
      - 164,155
+   * - cle_top, seed 101
+     - 437 of 2,183
+     - 0
+     - 166,455
+   * - cle_top, seed 202
+     - 437 of 2,183
+     - 0
+     - 164,905
 
-The top's two further seeds (101 and 202) ran at the same time as the
-release and had not ended when this record was written; their outcome is
-given in `Spare cells <spare-cells.rst>`_ once they end. An earlier pair of
-the top's seed runs stopped at window 222 when the disk filled up, with no
-verdict.
+The top's seeds ran after the release, with 7 jobs each, in 2,750 s and
+2,749 s. An earlier pair stopped at window 222 when the disk filled up, with
+no verdict, and a second pair was stopped before it ended so that the
+seeds could be run again with more jobs. No seed found a marker in a
+judged rule. The counts of markers in the rules that stock blocks break
+too differ from draw to draw, so the draws took different windows; how
+far they overlap was not measured.
 
 What this run did not cover
 ---------------------------
 
 - DRC ran on sign-off's sample of windows, 437 of 2,183 at the top and 65 of
-  324 in the partition, and the further seeds above.
+  324 in the partition, in each of three draws. Together they cover at most
+  three fifths of each die.
 - At a release only the design's own bench counts for mutants, so the
   partition's control logic stays at 14 of 20, on the bar. Its six
   survivors are caught by the partition's control bench
