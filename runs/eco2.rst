@@ -1,0 +1,253 @@
+ECO 2: PLL_MULT range check
+===========================
+
+ECO 2 makes the register ring node refuse a PLL_MULT write outside 3.0 to
+11.5 with ERROR, leaving the register as it was, and raises VERSION to
+0x0302. It is a metal-only change of Release 2.1's routed top (commit
+530a9b4): the logic is built from one spare cluster, and only metal and via
+shapes change. Release 2.1's sources, scripts and testbench stay as they are,
+so ``make`` still rebuilds its databases. The change is made of:
+
+- ``eco/eco2/1-mult-range.patch``, the RTL change of ``rtl/cle_ring_node.v``,
+  and the bench patch in the same folder, which ``make eco-src
+  ECO_NAME=eco2`` applies to a copy under ``build/eco2/src``;
+- ``eco/eco2/connections.tsv``, every pin that the ECO connects, with the net
+  that the released top has on it, and ``eco/eco2/start.sha256``, the
+  checksum of Release 2.1's routed DEF;
+- ``make eco-metal ECO_NAME=eco2``, a stage of its own on the released top,
+  and the flow's final stages after it (``make eco ECO_NAME=eco2``);
+- ``signoff/cle_top_eco2.toml``, the ECO's sign-off configuration.
+
+The specification is doc/interface.rst, section Register ring (PLL_MULT,
+VERSION and the derivation of the accepted range).
+
+Plan
+----
+
+This section was written before any script of the ECO stage was committed.
+
+The gates of the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL was synthesized as the released top was (same script,
+constraints and partition view, ``make synth-eco ECO_NAME=eco2``), and
+``make eco-plan ECO_NAME=eco2`` compared the cone of every register input,
+macro input and output with Release 2.1's synthesis, proving structurally
+different cones equal with a SAT sweep where it could:
+
+.. code-block:: text
+
+   eco_plan: SAT sweep of 5333 pairs of cones
+   eco_plan: 5333 inputs differ in structure, 5316 of them proved equal
+   eco_plan: 17 released inputs change, 0 flops are new
+   eco_plan:   changed u_ring.pll_mult_frac[0..7]$_DFFE_PP_/D, u_ring.pll_mult_int[0..6]$_DFFE_PP_/D
+   eco_plan:   changed u_ring.word_data[0][8]$_DFF_P_/D
+   eco_plan:   changed u_ring.word_data[2][14]$_DFF_P_/D
+
+The 17 inputs are the 15 multiplier flops (their load enable), bit 8 of the
+word that carries a read value (VERSION bit 8) and bit 14 of the header word
+(STATUS bit 2, which tells ERROR and LOCKED from DONE). No flop is added.
+Rather than copy the patched synthesis' cones, which differ from the
+released ones in structure, the change is written against the routed
+netlist of Release 2.1 (``build/handoff/netlist/cle_top.v``), where each of
+the three functions already has a net to extend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Released net and pin
+     - Change
+   * - Load enable of PLL_MULT, shared by all 15 flops
+     - ``_076137_`` (AO32x2) pin A3, on ``_026219_`` (address 0x0002)
+     - A3 moves to ``eco2_mult_write_ok``, which is ``_026219_`` AND the value
+       in range
+   * - STATUS bit 2 of a PLL_MULT frame
+     - ``_083442_`` (AO21) pin A2, on ``_050528_`` (NOT write AND EN)
+     - A2 moves to ``eco2_mult_status_done``, NOT (write AND (EN OR out of
+       range)); ``_083440_`` (INV) loses its output net ``_050528_``, which
+       is removed, and the cell stays with its output open
+   * - VERSION bit 8
+     - flop ``u_ring.word_data[0][8]`` pin D, on ``_040540_``
+     - D moves to ``eco2_version_bit8``, ``_040540_`` OR (fill AND VERSION
+       read), the term that bit 9 already uses (``_040525_`` AND ``_040520_``)
+
+The range check reads the data word straight from the ring_in_data input
+buffers, as the released write does. With the integer part i = bits 6:0 and
+the fraction f = bits 15:8, a value is in range when i is 0 to 11 (bits 6:4
+zero and not bits 3 and 2 both set), i is 3 or more (bit 3 or bit 2 or bits
+1 and 0), and not (i = 11 and f above 0x80).
+
+Mapping onto the spare mix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cluster holds 24 RVT gates: NAND2x1 3, NOR2x1 3, NAND3x1 2, NOR3x1 2,
+AOI21x1 2, OAI21x1 2, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1, INVx1 2,
+INVx3, BUFx2 and BUFx4. The change takes 18 of them, so one cluster holds it.
+An OAI22 or OAI21 with its inputs paired serves as a NAND2, because the
+cluster's own NAND2 cells are taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Inputs
+     - Output net
+   * - spare_11_nor3x1_0
+     - ring_in_data[6], [5], [4]
+     - eco2_int_upper_zero
+   * - spare_11_nor3x1_1
+     - ring_in_data[14], [13], [12]
+     - eco2_frac_upper_zero
+   * - spare_11_nor2x1_0
+     - ring_in_data[11], [10]
+     - eco2_frac_middle_zero
+   * - spare_11_nor2x1_1
+     - ring_in_data[9], [8]
+     - eco2_frac_lower_zero
+   * - spare_11_nand3x1_0
+     - the three nets above
+     - eco2_frac_nonzero (fraction bits 6:0 not all zero)
+   * - spare_11_nand3x1_1
+     - ring_in_data[3], [1], [0]
+     - eco2_int_not_eleven
+   * - spare_11_nand2x1_0
+     - ring_in_data[15], eco2_frac_nonzero
+     - eco2_frac_not_above_half
+   * - spare_11_nand2x1_1
+     - ring_in_data[3], [2]
+     - eco2_int_below_twelve
+   * - spare_11_aoi21x1_0
+     - ring_in_data[1] AND [0], OR [2]
+     - eco2_int_low_below_three
+   * - spare_11_invx1_0
+     - ring_in_data[3]
+     - eco2_int_bit3_low
+   * - spare_11_oai22x1_0
+     - eco2_int_upper_zero (A1, A2), eco2_int_below_twelve (B1, B2)
+     - eco2_int_above_eleven
+   * - spare_11_aoi21x1_1
+     - eco2_int_low_below_three AND eco2_int_bit3_low, OR eco2_int_above_eleven
+     - eco2_int_in_range (3 to 11)
+   * - spare_11_oai21x1_0
+     - (eco2_int_not_eleven OR eco2_frac_not_above_half) AND eco2_int_in_range
+     - eco2_mult_out_of_range
+   * - spare_11_invx1_1
+     - eco2_mult_out_of_range
+     - eco2_mult_in_range
+   * - spare_11_oai21x1_1
+     - eco2_mult_in_range (A1, A2), ``_026219_`` (B)
+     - eco2_mult_write_refused
+   * - spare_11_invx3_0
+     - eco2_mult_write_refused
+     - eco2_mult_write_ok
+   * - spare_11_aoi22x1_0
+     - ``_024169_`` (write) AND eco2_mult_out_of_range, OR ``_026216_`` (write
+       AND EN) on B1 and B2
+     - eco2_mult_status_done
+   * - spare_11_ao22x1_0
+     - ``_040525_`` AND ``_040520_``, OR ``_040540_`` on B1 and B2
+     - eco2_version_bit8
+
+Each ring_in_data bit is taken from the buffer of its tree nearest the
+cluster (for example ``net11115``, the output of ``load_slew11497``, for bit
+5), so the new loads lengthen no wire back to the pins. The cluster keeps
+XOR2, XNOR2, one NAND2, one NOR2, BUFx2, BUFx4, its six flops and its
+TIEHI-tied reset flops free.
+
+Which cluster
+~~~~~~~~~~~~~
+
+Clusters by the Manhattan distance from the centre of their gates to the
+load-enable gate ``_076137_`` at (402.8, 78.8) um, from the hand-off spare
+list of Release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Distance (um)
+   * - 11
+     - (395.4, 88.0)
+     - 16.6
+   * - 03
+     - (395.4, 60.4)
+     - 25.9
+   * - 07
+     - (417.4, 66.1)
+     - 27.2
+   * - 06
+     - (373.3, 66.1)
+     - 42.2
+
+Cluster 11 is used. It lies 11 um from the status gate ``_083442_`` and 9 um
+from the VERSION flop, and every ring_in_data buffer used is within 60 um of
+it. Clusters 03 and 07 stay free for a later fix in the ring node.
+
+Pins and nets
+~~~~~~~~~~~~~
+
+- 47 spare input pins leave their TIELO nets (``spare_11_tie_0_y`` to
+  ``spare_11_tie_3_y``) and 18 spare outputs get a net. ``spare_11_tie_4_y``
+  and the TIEHI keep every connection.
+- Three released pins move to new nets, as in the first table, and one
+  released output is left open.
+- 18 nets are added (prefix ``eco2_``) and one (``_050528_``) is removed.
+- The wires of every net whose pins change are taken off and routed again:
+  the 18 new nets, the 15 ring_in_data buffer nets, ``_026219_``,
+  ``_024169_``, ``_026216_``, ``_040520_``, ``_040525_``, ``_040540_`` and
+  the four tie nets, 43 nets.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new path lies in ring_clk (10 ns). The longest starts at a ring_in_data
+input (5 ns input delay), passes the input buffer tree, seven spare gates and
+the released AO32 and AO332 into a multiplier flop: about 0.6 ns of cells
+and some 60 um of wire at SS, leaving about 4 ns. The status and VERSION
+paths start at ring node flops and add two gates and one gate to paths that
+had over 8 ns of slack. Every new path is longer than the released one, so
+hold only gains. No path of clk_core or the port clocks changes, so the
+release's margins (setup +27.6 ps at SS, hold +10.6 ps at FF) should stay as
+they are.
+
+Masks
+~~~~~
+
+The spare inputs and outputs are M1 pins, reached from M2 through V1, and
+the router's signal layers are M2 to M7. The short nets inside the cluster
+and to the ring node are expected on V1, M2, V2 and M3, the ring_in_data
+nets, up to 60 um long, also on V3 and M4, and perhaps V4 and M5. No cell
+moves, so every layer below M1 and M1 itself must stay as they are, as must
+M8 and M9, which carry only the supply.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Cells added, removed, moved, resized
+     - 0 each (sign-off goals)
+   * - Nets rerouted
+     - at most 60 (the 43 above and neighbours that the router moves);
+       sign-off goal
+   * - Base layers, placement, clock tree, ports, pins, pin order, outline
+     - unchanged (sign-off [frozen])
+   * - Router markers, antenna violations
+     - 0
+   * - Masks below M1, M1, M8, M9
+     - no differing shape in the layer XOR with Release 2.1's GDS
+   * - Setup at SS, hold at FF, both modes, sign-off and flat timing
+     - at least +24.6 ps and +7.6 ps (Release 2.1's margins less 3 ps)
+   * - Insertion delay, IR drop, DRC, LVS
+     - as for the top
+   * - Equivalence
+     - the ECO's netlist equal to the patched RTL's synthesis (equiv) and to
+       the patched RTL (rtl)
+
+If the change could not be built from the spares in reach, the plan would
+say what is missing. One cluster holds it, so nothing is missing.
