@@ -16,7 +16,7 @@ ECO_REPORTS := $(TOP_DIR)/reports/asap7/cle_top/$(ECO_NAME)
 ECO_PATCHED_FILES = $(shell cat $(ECO_PATCHES) /dev/null | sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' | sort -u)
 
 # Stop an ECO target that has no ECO to work on
-ECO_TARGETS := eco-src synth-eco eco-plan eco-edit eco-repair eco-gds eco eco-design equiv-eco signoff-eco \
+ECO_TARGETS := eco-src synth-eco eco-plan eco-edit eco-repair eco-metal eco-gds eco eco-design equiv-eco signoff-eco \
   function-eco eco-unit-test
 ifneq ($(filter $(ECO_TARGETS) eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_NAME),)
@@ -27,7 +27,7 @@ $(error eco: eco/$(ECO_NAME)/ holds no patch)
 endif
 endif
 
-.PHONY: eco-src synth-eco eco-plan eco-edit eco-repair eco-gds eco
+.PHONY: eco-src synth-eco eco-plan eco-edit eco-repair eco-metal eco-gds eco
 
 # Patched copy of the checkout
 eco-src: $(ECO_SRC)/.patched
@@ -56,11 +56,11 @@ synth-eco: $(ECO_SYNTH_DIR)/cle_top.v
 ECO_SYNTH_SDC ?= $(firstword $(wildcard constraints/cle_top_$(ECO_NAME)_synth.sdc) $(TOP_SDC))
 
 $(ECO_SYNTH_DIR)/cle_top.v: $(call content,$(ECO_RTL_FILES) $(ECO_SYNTH_SDC) $(TOP_SDC) $(SYNTH_SCRIPT) \
-    $(PART_VIEWS)/cle_part_ss.lib)
+    $(TOP_SYNTH_PART_LIB))
 	mkdir -p $(@D)
 	DESIGN_NAME=cle_top SYNTH_OUT_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIB_FILES="$(call corner_libs,SS)" \
-	SYNTH_MACRO_LIB_FILES="$(SRAM_LIBS) $(call pll_lib,ss) $(PART_VIEWS)/cle_part_ss.lib" \
+	SYNTH_MACRO_LIB_FILES="$(SRAM_LIBS) $(call pll_lib,ss) $(TOP_SYNTH_PART_LIB)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDE_DIRS="$(ECO_SRC)/rtl" SYNTH_PARAMETERS="" \
 	SYNTH_BLACKBOXES="cle_part cle_pll" SYNTH_SOURCES="$(ECO_RTL_FILES) $(PLL_STUB)" SDC_FILE=$(ECO_SYNTH_SDC) \
 	SYNTH_SDC_DIRS="$(SDC_HELPERS) constraints" SYNTH_KEEP_CELLS="*clock_mux.u_* *u_icg*" \
@@ -84,6 +84,30 @@ ECO_ENV = ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_PREFIX=$(ECO_NAME)_ SCAN_CHAIN_MAP=
   ECO_FILL_WINDOW=15 ECO_PADDING=4 ECO_MAX_DISPLACEMENT="40 20" ECO_LAYER_ADJUSTMENT=0.25 ECO_REPORTS=$(ECO_REPORTS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
+# A metal-only ECO names its connections in eco/ECO_NAME/connections.tsv and
+# the released routed DEF's checksum in eco/ECO_NAME/start.sha256. It starts
+# from the released top's final database and only reconnects spare cells.
+ECO_CONNECTIONS := $(wildcard eco/$(ECO_NAME)/connections.tsv)
+
+ifneq ($(ECO_CONNECTIONS),)
+ECO_START_SUM := eco/$(ECO_NAME)/start.sha256
+ECO_METAL_ENV = ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_START_DEF=$(TOP_RESULTS)/6_final.def \
+  ECO_START_SUM=$(ECO_START_SUM) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_WORK=$(ECO_BUILD) \
+  ECO_PREFIX=$(ECO_NAME)_ SPARE_PREFIX=spare_ ECO_LAYER_ADJUSTMENT=0.25 ECO_REPORTS=$(ECO_REPORTS) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+
+# Check the start, then reconnect and route in a session of its own
+eco-metal: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/6_final.gds $(ECO_CONNECTIONS) $(ECO_START_SUM) \
+    flow/eco_start.tcl flow/eco_metal.tcl eco.mk)
+	mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)
+	$(ECO_METAL_ENV) $(PNR_CMD) -threads $(NUM_CORES) flow/eco_start.tcl 2>&1 | tee $(ECO_LOGS)/5_0_start.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(ECO_METAL_ENV) ECO_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_metal.tcl 2>&1 | tee $(ECO_LOGS)/5_1_metal.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+else
 # The stages' settings are in this file, so each stage follows its content too.
 # The edit and the incremental routing share one session, so that global
 # routing sees every change.
@@ -109,6 +133,8 @@ $(ECO_RESULTS)/5_route.odb: $(call content,$(ECO_RESULTS)/5_2_route.odb flow/eco
 	  ECO_DB_IN=$(ECO_RESULTS)/5_2_route.odb ECO_DB_OUT=$@ $(PNR_CMD) -threads $(NUM_CORES) flow/eco_repair.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/5_3_repair.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+endif
 
 # The flow's own final stages: report, netlist, parasitics and the merged GDS
 ORFS_ECO = $(ORFS_TOP) FLOW_VARIANT=$(ECO_NAME)
@@ -152,13 +178,17 @@ signoff-eco: $(ECO_BUILD)/cle_top.json
 function-eco: $(ECO_BUILD)/cle_top.json
 	signoff run signoff/cle_top_$(ECO_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-eco
 
+# A metal-only ECO keeps the released chains, so their lengths come from the
+# released top's stitch
+ECO_STITCH_LOG = $(if $(ECO_CONNECTIONS),$(TOP_DIR)/logs/asap7/cle_top/base/3_1_place_gp_skip_io.log,$(ECO_LOGS)/5_1_edit.log)
+
 # The project's own checks on the ECO's top, each in a make of its own with
 # the ECO's netlist, layout, parasitics, chain lengths and patched RTL
 ECO_CHECKS := flat-timing insertion-delay layout-check ir-sum scan-shift x-check
 ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks/$(ECO_NAME) CHECKS_BUILD=$(abspath $(BUILD))/checks/$(ECO_NAME) \
   TOP_SPEF_DIR=$(BUILD)/signoff/cle_top_$(ECO_NAME)/parasitics FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
   LAYOUT_TOP_DEF=$(ECO_RESULTS)/6_final.def IR_TOP_DIR=$(BUILD)/signoff/cle_top_$(ECO_NAME) \
-  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_STITCH_LOG=$(ECO_LOGS)/5_1_edit.log RTL_FILES="$(ECO_RTL_FILES)" \
+  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_STITCH_LOG=$(ECO_STITCH_LOG) RTL_FILES="$(ECO_RTL_FILES)" \
   XPROP_BENCH=$(ECO_SRC)/tests/xprop/cle_xprop_tb.sv
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS))
