@@ -29,6 +29,13 @@ def main():
     design["bench"]["files"] = [place(path) for path in design["bench"]["files"]]
     design["spec"] = place(design["spec"])
     design["model"] = place(design["model"])
+
+    # Take the bench's runs from the copy when the patches change them
+    if "tb/runs.txt" in patched:
+        with open(f"{args.copy}/tb/runs.txt") as handle:
+            design["bench"]["plusargs"] = [line.strip() for line in handle if line.strip()]
+        moved.append("tb/runs.txt")
+        print(f"eco_design: {len(design['bench']['plusargs'])} bench runs taken from {args.copy}/tb/runs.txt")
     missing = patched - set(moved)
     for path in sorted(missing):
         if path.endswith((".v", ".sv")) and path.split("/")[0] in ("rtl", "tb"):
