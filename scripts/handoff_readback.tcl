@@ -307,14 +307,18 @@ if {[catch {
     set path $dir/spares/$level.csv
     set scope [expr {$level eq "cle_top" ? "" : "u_part0/"}]
     set lines [split [string trim [read_text $path]] "\n"]
-    if {[lindex $lines 0] ne "instance,cell,x_um,y_um,orientation,status,inputs"} {
+    if {[lindex $lines 0] ne "instance,cell,x_um,y_um,orientation,status,inputs,use,output"} {
       mismatch "spares/$level.csv has no header line"
       continue
     }
     set spares 0
+    set used 0
     set listed {}
     foreach line [lrange $lines 1 end] {
-      lassign [split $line ,] name cell x y orientation status inputs
+      lassign [split $line ,] name cell x y orientation status inputs use outputs
+      if {$use eq "used"} {
+        incr used
+      }
       lappend listed $name
       set cells [get_cells -quiet $scope$name]
       if {[llength $cells] != 1} {
@@ -330,11 +334,14 @@ if {[catch {
       if {![string match $::env(CHECK_SPARE_TIE)* $cell]} {
         incr spares
       }
-      foreach pair $inputs {
+      if {$use ni {free used tie}} {
+        mismatch "spares/$level.csv marks $name as '$use'"
+      }
+      foreach pair [concat $inputs $outputs] {
         lassign [split $pair =] pin net_name
         set net [get_nets -quiet -of_objects [get_pins -quiet $scope$name/$pin]]
         set found [expr {[llength $net] == 1 ? [get_full_name $net] : ""}]
-        if {$found ne "$scope$net_name"} {
+        if {$found ne [expr {$net_name eq "" ? "" : "$scope$net_name"}]} {
           mismatch "spares/$level.csv has $name/$pin on '$net_name', the netlist on '$found'"
         }
       }
@@ -346,7 +353,7 @@ if {[catch {
     if {$spares < $minimum} {
       mismatch "spares/$level.csv lists $spares spare cells, at least $minimum planned"
     }
-    note "spares $level: $spares spare cells and [expr {[llength $listed] - $spares}] tie cells listed, every one in the netlist on the listed nets"
+    note "spares $level: $spares spare cells ($used used) and [expr {[llength $listed] - $spares}] tie cells listed, every one in the netlist on the listed nets"
   }
 
   # Compare the abstract's pins with the netlist's ports
