@@ -26,7 +26,7 @@ EQ_REMOVED_PORTS := scan_out
 EQ_PART_CLOCKS := clk_core
 EQ_TOP_CLOCKS := ref_clk s_axis_aclk m_axis_aclk ring_clk scan_clk
 
-.PHONY: equiv-part equiv-top flow-check flow-check-selftest early-part early-top
+.PHONY: equiv-part equiv-top flow-check flow-check-selftest flow-check-cases early-part early-top
 
 # Equivalence of the last netlists with the RTL
 equiv-part: $(EQ_PART_NETLIST)
@@ -79,7 +79,17 @@ flow-check-selftest:
 	  --reports $(FLOW_CHECK_TOP_REPORTS) --messages $(FLOW_MESSAGES) --pending $(FLOW_PENDING) \
 	  --corners $(FLOW_CORNERS) --session-log 5_4_eco:5_3_fillcell --work $(FLOW_SELFTEST)
 
-flow-check: flow-check-selftest
+# Run the check on copies of the top's run, each with a case's log excerpt
+# added: a warning of a narrowed row on another net must fail the check
+FLOW_CASES := tests/cases/flow_ring_outside tests/cases/flow_rings_several
+FLOW_CASE_WORK := $(VERIFY_BUILD)/flow_check_cases
+flow-check-cases:
+	$(PYTHON) tests/flow/check_flow_cases.py --level cle_top --logs $(FLOW_CHECK_TOP_LOGS) \
+	  --reports $(FLOW_CHECK_TOP_REPORTS) --messages $(FLOW_MESSAGES) --pending $(FLOW_PENDING) \
+	  --corners $(FLOW_CORNERS) --session-log 5_4_eco:5_3_fillcell --work $(FLOW_CASE_WORK) \
+	  $(addprefix --case ,$(FLOW_CASES))
+
+flow-check: flow-check-selftest flow-check-cases
 	status=0; \
 	$(call flow_check,cle_part,$(FLOW_CHECK_PART_LOGS),$(FLOW_CHECK_PART_REPORTS)) || status=1; \
 	$(call flow_check,cle_top,$(FLOW_CHECK_TOP_LOGS),$(FLOW_CHECK_TOP_REPORTS),--session-log 5_4_eco:5_3_fillcell) || status=1; \

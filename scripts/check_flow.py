@@ -1,6 +1,7 @@
 # Flow check of the last stage reached
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -27,6 +28,11 @@ Each check fails unless the pending list holds its key, LEVEL_flow_CHECK:
 The limits are judged at each corner that --corners names, from the counts
 that the stage's hook wrote with the held test ports freed, and from the
 warnings of the routed stages that the table sorts under these checks.
+
+A row of the table can hold a wording that the warning must match, and in it
+the object that the warning names, with the names that the row admits. A
+warning of such a code that names another object, or that no row of its code
+reads, fails like an unclassified warning.
 
 A missing report, metric or log, an unparsed line and an unclassified warning
 fail and can't be listed. A pending row with one of these keys that covers no
@@ -99,6 +105,33 @@ def read_pending(path):
     return pending
 
 
+# Rows of the table: code, check, meaning, and for a narrowed row the wording
+# the warning must match, with one group for the object it names, and the names
+# (globs, space-separated) that the row admits
+class MessageRow:
+    def __init__(self, code, check, wording, names):
+        self.code = code
+        self.check = check
+        self.wording = wording
+        self.names = names
+        self.count = 0
+        self.logs = set()
+        self.objects = []
+
+    def label(self):
+        admits = " ".join(self.names) if self.names else "by its wording alone"
+        return f"{self.code} {self.check}, {admits}"
+
+    def admits(self, text):
+        match = self.wording.search(text)
+        if not match:
+            return None, None
+        if not self.names:
+            return True, None
+        named = match.group(1)
+        return any(fnmatch.fnmatchcase(named, glob) for glob in self.names), named
+
+
 def read_messages(path):
     messages = {}
     with open(path) as table:
@@ -106,10 +139,40 @@ def read_messages(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) < 2 or fields[1] not in MESSAGE_CHECKS:
+            if len(fields) < 2 or fields[1] not in MESSAGE_CHECKS or len(fields) > 5 or "" in fields[3:]:
                 sys.exit(f"check_flow: unreadable row in {path}: {line.strip()}")
-            messages[fields[0]] = fields[1]
+            wording, names = None, []
+            if len(fields) > 3:
+                try:
+                    wording = re.compile(fields[3])
+                except re.error as error:
+                    sys.exit(f"check_flow: bad wording in {path} ({error}): {line.strip()}")
+                names = fields[4].split() if len(fields) > 4 else []
+                if wording.groups > 1 or bool(names) != (wording.groups == 1):
+                    sys.exit(f"check_flow: a wording needs one group and names, or neither: {line.strip()}")
+            rows = messages.setdefault(fields[0], [])
+            # A bare row beside others would admit every warning of its code
+            if rows and (wording is None or rows[0].wording is None):
+                sys.exit(f"check_flow: {fields[0]} has a row without a wording beside others in {path}")
+            rows.append(MessageRow(fields[0], fields[1], wording, names))
     return messages
+
+
+# Find the row that admits a warning, or the reason that none does
+def admitting_row(rows, text):
+    outside = []
+    for row in rows:
+        if row.wording is None:
+            return row, None
+        admitted, named = row.admits(text)
+        if admitted:
+            return row, named
+        if admitted is False:
+            outside.append((row, named))
+    if outside:
+        globs = " ".join(glob for row, _ in outside for glob in row.names)
+        return None, f"names {outside[0][1]}, outside its rows ({globs})"
+    return None, "in a wording that no row of it reads"
 
 
 # Walk the stages until one is missing or older than the one before
@@ -237,6 +300,7 @@ def check_level(args, pending, messages):
     # Classify the warnings of every stage reached
     found = {check: [] for check in MESSAGE_CHECKS if check != "other"}
     unclassified = set()
+    refused = set()
     stage_names = [name for name, _ in stage_order(args.session_logs)]
     routed_from = stage_names.index(ROUTED_LOGS_FROM)
     for log_name in reached:
@@ -260,16 +324,39 @@ def check_level(args, pending, messages):
                 if (log_name, code) not in unclassified:
                     unclassified.add((log_name, code))
                     judge.fail("log", f"{log_name}: unclassified warning {code} {text[:160]}")
-            elif messages[code] in LIMITS and stage_names.index(log_name) < routed_from:
+                continue
+            row, named = admitting_row(messages[code], text)
+            if row is None:
+                if (log_name, code, named) not in refused:
+                    refused.add((log_name, code, named))
+                    judge.fail("log", f"{log_name}: {code} {named}: {text[:160]}")
+                continue
+            if row.wording is not None:
+                row.count += 1
+                row.logs.add(log_name)
+                if named is not None and named not in row.objects:
+                    row.objects.append(named)
+            if row.check in LIMITS and stage_names.index(log_name) < routed_from:
                 # A limit missed before routing is the routed repair's to mend
                 continue
-            elif messages[code] != "other":
+            elif row.check != "other":
                 # Each stage reads the constraints again from its own copy
                 message = SDC_PLACE.sub("", text)
                 entry = f"{code} {message[:160]}"
-                if entry not in found[messages[code]]:
-                    found[messages[code]].append(entry)
+                if entry not in found[row.check]:
+                    found[row.check].append(entry)
     print(f"Read the logs of {len(reached)} stages", flush=True)
+
+    # Name the narrowed rows and what they admitted
+    for rows in messages.values():
+        for row in rows:
+            if row.wording is None:
+                continue
+            if row.count:
+                print(f"Matched by pattern: {row.label()}: {row.count} warnings in {len(row.logs)} logs"
+                      f"{listing(row.objects, 3)}", flush=True)
+            else:
+                print(f"Matched by pattern: {row.label()}: none", flush=True)
 
     # Unconstrained endpoints
     count = count_of(counts, "unconstrained_endpoints", flow_checks, judge)
