@@ -9,7 +9,9 @@ numbered S1 to S6. A reading of the clock-gate plan of Release 2.0 (Power
 recovery at the top, Plan) added G1 and G2, which stay open until their tests
 pass. A reading of the spare-cell plan of Release 2.1 (Spare cells, Plan)
 added P1 to P6, worked on the spare stage's trial output on Release 2.0's
-global placement.
+global placement. A reading of ECO 2's plan (ECO 2: PLL_MULT
+range check, Plan) added E1 to E3, worked on the ECO's routed result in the
+development build.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +284,38 @@ global placement.
        tied high through a TIEHIx1 and D tied low
      - The spare check's reset_distance item on both levels, and the spare
        list of the top
+   * - E1
+     - The plan names a bench patch in the ECO's folder, but the folder
+       holds only the RTL patch, so the patched copy runs the released
+       bench. Run ``ring`` (seed 4) on the patched RTL fails at power-up
+       with "VERSION = 0302, expected 0201 or 0202", and the write of
+       PLL_MULT = 0x400C (12.25) while disabled gets ERROR where the bench
+       expects DONE and a read-back of 0x400C. No run writes 3.0, 11.5, a
+       value just outside them, bit 7 or an out-of-range value with EN = 1
+     - high
+     - Add the bench patch: VERSION bits 15:8 read 3, 0x400C gets ERROR and
+       leaves 0x800B, and the boundary cases 0x0003 and 0x800B (DONE),
+       0xFF02 and 0x810B (ERROR), 0x808B (DONE, bit 7 ignored) and an
+       out-of-range write with EN = 1 (LOCKED)
+     - open
+   * - E2
+     - The plan's timing section has the STATUS bit 2 path start at ring
+       node flops with over 8 ns of slack. The AOI22 that drives it takes
+       eco2_mult_out_of_range, so the path now starts at ring_in_data and
+       passes five spare gates. The ECO's sign-off trial reports 4.32 ns at
+       SS for u_ring.word_data[2][14] from ring_in_data[2]
+     - low
+     - Correct the plan. The path meets timing, so the layout stays
+     - The ECO's sign-off timing at SS
+   * - E3
+     - The plan hands over nothing after the ECO. Release 2.1's spare list,
+       which chose cluster 11, still lists its 18 used cells on tie nets,
+       so a later ECO that reads it takes them as free. The read-back
+       counts every spare that is not a TIELOx1 against SPARE_MIN_CELLS
+       (480), used cells and the 12 TIEHIx1 included, so it passes however
+       many spares an ECO has used
+     - medium
+     - Hand over the ECO's top (``make handoff HANDOFF_TOP`` set to the
+       ECO's results, ECO_NAME=eco2) and count only free spares against
+       the minimum in the read-back
+     - open
