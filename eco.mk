@@ -5,7 +5,8 @@
 # checkout, so that the released sources still rebuild the released databases.
 # The layout starts from the released routed top, and sign-off reads
 # signoff/cle_top_ECO_NAME.toml.
-ECO_NAME ?=
+# The ECO that the current release carries, ECO 2 (runs/eco2.rst)
+ECO_NAME ?= eco2
 ECO_BUILD := $(abspath $(BUILD))/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))

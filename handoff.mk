@@ -16,9 +16,9 @@ HANDOFF_NOTCH := 353.2 202.4 588.8 368
 HANDOFF_PLL_KEEPOUT := 353.2 0 413.2 60.032
 HANDOFF_KEEPOUT_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
-# The routed top that is handed over
-# HANDOFF_TOP=$(ECO_RESULTS) hands over an ECO's top instead, with ECO_NAME set.
-HANDOFF_TOP ?= $(TOP_RESULTS)
+# The routed top that is handed over: the release's ECO top while ECO_NAME
+# names one, else the flow's own (make handoff ECO_NAME=)
+HANDOFF_TOP ?= $(if $(ECO_NAME),$(ECO_RESULTS),$(TOP_RESULTS))
 
 # Inputs from the flow
 # They are named in no rule, so that the hand-off never starts the flow again. Each one must exist.
@@ -170,7 +170,7 @@ handoff-check:
 	CHECK_PLL_KEEPOUT="$(HANDOFF_PLL_KEEPOUT)" CHECK_KEEPOUT_LAYERS="$(HANDOFF_KEEPOUT_LAYERS)" \
 	CHECK_PLL_VIEWS="$(addprefix views/,$(HANDOFF_PLL_VIEWS))" \
 	CHECK_SPARES="cle_top=$(call spare_setting,cle_top,SPARE_MIN_CELLS) cle_part=$(call spare_setting,cle_part,SPARE_MIN_CELLS)" \
-	CHECK_SPARE_PREFIX=$(call spare_setting,cle_top,SPARE_PREFIX) CHECK_SPARE_TIE=$(call spare_setting,cle_top,SPARE_TIE_CELL) \
+	CHECK_SPARE_PREFIX=$(call spare_setting,cle_top,SPARE_PREFIX) \
 	$(PNR_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(HANDOFF_CHECK_LOG); test $${PIPESTATUS[0]} -eq 0
 
 # Both levels' abstracts against an earlier release's

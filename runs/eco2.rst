@@ -84,8 +84,9 @@ Mapping onto the spare mix
 Every cluster holds 24 RVT gates: NAND2x1 3, NOR2x1 3, NAND3x1 2, NOR3x1 2,
 AOI21x1 2, OAI21x1 2, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1, INVx1 2,
 INVx3, BUFx2 and BUFx4. The change takes 18 of them, so one cluster holds it.
-An OAI22 or OAI21 with its inputs paired serves as a NAND2, because the
-cluster's own NAND2 cells are taken.
+The OAI22 and one OAI21 serve as NAND2 gates with their inputs paired, so
+that the chain needs no more cells than the cluster holds of each kind. One
+NAND2 of the cluster stays free.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +190,9 @@ Pins and nets
 ~~~~~~~~~~~~~
 
 - 47 spare input pins leave their TIELO nets (``spare_11_tie_0_y`` to
-  ``spare_11_tie_3_y``) and 18 spare outputs get a net. ``spare_11_tie_4_y``
-  and the TIEHI keep every connection.
+  ``spare_11_tie_3_y``) and 18 spare outputs get a net. ``spare_11_tie_1_y``
+  is left with no load, and its TIELO stays in place with its output net
+  unrouted. ``spare_11_tie_4_y`` and the TIEHI keep every connection.
 - Three released pins move to new nets, as in the first table, and one
   released output is left open.
 - 18 nets are added (prefix ``eco2_``) and one (``_050528_``) is removed.
@@ -205,10 +207,12 @@ Timing of the new paths
 Every new path lies in ring_clk (10 ns). The longest starts at a ring_in_data
 input (5 ns input delay), passes the input buffer tree, seven spare gates and
 the released AO32 and AO332 into a multiplier flop: about 0.6 ns of cells
-and some 60 um of wire at SS, leaving about 4 ns. The status and VERSION
-paths start at ring node flops and add two gates and one gate to paths that
-had over 8 ns of slack. Every new path is longer than the released one, so
-hold only gains. No path of clk_core or the port clocks changes, so the
+and some 60 um of wire at SS, leaving about 4 ns. The status path takes
+eco2_mult_out_of_range, so it also starts at ring_in_data and passes five
+spare gates before the released AO21 (an earlier version of this plan had it
+start at ring node flops, design review E2). The VERSION path starts at ring
+node flops and adds one gate to a path with over 8 ns of slack. Every new
+path is longer than the released one, so hold only gains. No path of clk_core or the port clocks changes, so the
 release's margins (setup +27.6 ps at SS, hold +10.6 ps at FF) should stay as
 they are.
 

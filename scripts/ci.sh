@@ -34,6 +34,8 @@ step() {
   step xprop
   step function-part
   step function-top
+  step function-eco
+  step eco-unit-test
 ) &
 function_checks=$!
 
@@ -45,7 +47,8 @@ step gds-part
   step equiv-part
 ) &
 partition_checks=$!
-for target in ${CI_FLOW_TARGETS:-views-part gds-top floorplan-check spare-check spare-check-selftest flow-check early-top equiv-top}; do
+for target in ${CI_FLOW_TARGETS:-views-part gds-top floorplan-check spare-check spare-check-selftest flow-check early-top equiv-top \
+    eco-metal equiv-eco}; do
   step "$target"
 done
 
@@ -56,4 +59,4 @@ passed=$(grep -c ' passed$' "$results")
 failed=$(grep -c ' FAILED$' "$results")
 echo "ci: failed steps: $(grep ' FAILED$' "$results" | cut -d' ' -f1 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]

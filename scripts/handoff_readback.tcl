@@ -331,7 +331,7 @@ if {[catch {
       if {$status ne "FIRM" || ![is_number $x] || ![is_number $y]} {
         mismatch "spares/$level.csv places $name at '$x' '$y' as '$status'"
       }
-      if {![string match $::env(CHECK_SPARE_TIE)* $cell]} {
+      if {$use eq "free"} {
         incr spares
       }
       if {$use ni {free used tie}} {
@@ -351,9 +351,9 @@ if {[catch {
       mismatch "spares/$level.csv lists [llength $listed] cells, the netlist holds $in_netlist"
     }
     if {$spares < $minimum} {
-      mismatch "spares/$level.csv lists $spares spare cells, at least $minimum planned"
+      mismatch "spares/$level.csv lists $spares free spare cells, at least $minimum planned"
     }
-    note "spares $level: $spares spare cells ($used used) and [expr {[llength $listed] - $spares}] tie cells listed, every one in the netlist on the listed nets"
+    note "spares $level: $spares free and $used used spare cells and [expr {[llength $listed] - $spares - $used}] tie cells listed, every one in the netlist on the listed nets"
   }
 
   # Compare the abstract's pins with the netlist's ports

@@ -13,7 +13,7 @@ step() {
   local target=$1
   local start=$SECONDS
   echo "signoff: $target"
-  if make --no-print-directory "$target" > "$build/checks/$target.log" 2>&1; then
+  if make --no-print-directory "$@" > "$build/checks/$target.log" 2>&1; then
     passed=$((passed + 1))
     echo "signoff: $target passed in $((SECONDS - start)) s"
   else
@@ -24,9 +24,14 @@ step() {
   fi
 }
 
-# Layout of both levels, and the feed points that it gives sign-off
+# Layout of both levels as released, the feed points that it gives sign-off,
+# and the release's ECO on the released top
+eco=${SIGNOFF_ECO:-eco2}
 for target in gds-part views-part gds-top power-sources; do
   step "$target"
+done
+for target in eco eco-design; do
+  step "$target" ECO_NAME="$eco"
 done
 if [ "$failed" -gt 0 ]; then
   echo "signoff: the layout did not finish, so nothing was signed off"
@@ -34,13 +39,23 @@ if [ "$failed" -gt 0 ]; then
   exit 1
 fi
 
-# The sign-off command, the partition first
+# The sign-off command, the partition first, then the released top and the ECO's top
 step signoff-part
 step signoff-top
+step signoff-eco ECO_NAME="$eco"
 
 # The project's own checks
 for target in ${SIGNOFF_CHECKS:-flat-timing insertion-delay layout-check spare-check ir-sum scan-shift x-check}; do
   step "$target"
+done
+
+# The ECO's netlist against the patched RTL, its masks against the release,
+# the patched unit benches and the project's own checks on the ECO's top
+for target in equiv-eco eco-xor eco-xor-selftest eco-unit-test; do
+  step "$target" ECO_NAME="$eco"
+done
+for target in ${SIGNOFF_ECO_CHECKS:-flat-timing insertion-delay layout-check ir-sum scan-shift x-check}; do
+  step "eco-$target" ECO_NAME="$eco"
 done
 
 echo "signoff: failed steps: ${failed_steps[*]:-none}"
