@@ -38,6 +38,17 @@ and its pins, outline, power grid, SRAM and partition placement and scan
 chains are unchanged. Its Liberty, netlists, SPEF, SDC and GDS are new,
 and the hand-off adds a list of the spares of each level.
 
+Release 2.2 hands over the top after ECO 2, a metal-only change of Release
+2.1's routed top (`ECO 2 <../runs/eco2.rst>`_). The ring node now refuses a
+PLL_MULT write outside 3.0 to 11.5 with ERROR and leaves the register as it
+was (Interface specification, Register ring). VERSION reads 0x0302, so
+software tells Release 2.2 from earlier releases by VERSION bits 15:8, which
+read 3. No cell was added, removed or moved, so the base layers, the
+abstract, pins, outline, power grid, scan chains and the partition's views
+are those of Release 2.1, and its LEF equals Release 2.1's. Its Liberty,
+netlist, SPEF, SDC and GDS are the ECO's. No pin or timing arc was added or
+removed. The spare lists mark the 18 cells of cluster 11 that the ECO used.
+
 Outline and notch
 -----------------
 
@@ -260,6 +271,11 @@ resets the PLL registers. On that reset EN falls first and the multiplier
 returns to 11.5 one ring_clk cycle later. The configuration is therefore
 static whenever the PLL is enabled, and so whenever it is locked.
 
+From Release 2.2 a write of a multiplier outside 3.0 to 11.5 (368.64 to
+1,413.12 MHz) is refused with ERROR as well, so the PLL can only be started
+at a clk_core that is signed off and at which every core access finishes in
+time.
+
 The timing exceptions in the constraints rest on this rule. The paths into
 u_pll/EN, u_pll/MULT_INT and u_pll/MULT_FRAC are bounded to one ring_clk
 cycle (10 ns) and have no hold check, and LOCK, which the PLL launches from
@@ -475,7 +491,9 @@ they join no scan chain. A fix that puts a spare flop to use joins SE to
 scan_en and splices SI and QN into a chain in metal. Spares are fixed in
 place and named ``spare_NN_...`` by cluster, and ``spares/cle_top.csv``
 and ``spares/cle_part.csv`` of the hand-off list each one with its cell,
-location and input nets.
+location, input nets and output net, marked free, used or tie. In Release
+2.2, ECO 2 uses 18 gates of the top's cluster 11, and every other spare is
+free.
 
 Views
 -----
