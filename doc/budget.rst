@@ -109,10 +109,11 @@ sinks of the trees. Against Release 2.0 (SS: mux and root 37.4 ps, trunk
 192.2 ps, partition tree 270.6 ps, latest sink 500.2 ps) the partition tree
 grew by 27.6 ps and the trunk by 29.9 ps, and the trunk keeps 2.9 ps of its
 budget. The partition's tree now reaches 44 clusters spread over its whole
-core, where Release 2.0's reached only the function's flops. Why the trunk
-grew was not traced. Its tree also feeds the top's own sinks, the top's
-spare flops among them, and those are balanced to the routed partition's
-latency, which grew by about the same amount.
+core, where Release 2.0's reached only the function's flops. Both growths
+are traced in `Spare cells <../runs/spare-cells.rst>`_ (Insertion delay):
+the spare flops on the ungated root deepen the partition's whole tree, and
+the trunk takes one more buffer at the cross from its balance against the
+top's registers, which the top's spare flops change.
 
 The check found 105,613 sinks on clk_core, 23,344 in each partition and
 12,237 at the top, and every one is within 640 ps at each corner. Every

@@ -436,12 +436,502 @@ What was not done
 ~~~~~~~~~~~~~~~~~
 
 - The spare flops' clock cost was estimated from clock pins alone. The
-  measured rise is given above, and no spare flop was put on a tied clock
-  pin to compare.
-- The trunk's growth of 29.9 ps at SS was not traced. It keeps 2.9 ps of
-  its 225 ps budget.
+  measured rise is given above, and the clock tree trials of `Insertion
+  delay`_ give the tree without the spare flops.
 - No metal-only fix was tried on the spares. The capacity target says what
   a fix can find within 60 um; that a real fix routes within its timing
   was not shown.
 - The top's spare picture shows clusters as small marks at this scale; the
   spare lists of the hand-off give every location.
+
+Insertion delay
+---------------
+
+At SS the trunk of Release 2.1 takes 29.9 ps more than Release 2.0's, up to
+222.1 ps of its 225 ps budget, and the partition's tree 27.6 ps more, up to
+298.2 ps of 310 ps (Budget record, Clock insertion). Both growths are traced
+here from the two releases' own databases and sign-off extraction. No layout
+was changed.
+
+Runs
+~~~~
+
+The timing figures come from the session of ``make insertion-delay`` at SS
+(both netlists, the sign-off extraction of both levels, the functional
+constraints), run on the build folders of Release 2.0 (commit ee58441) and
+Release 2.1 (commit 530a9b4) with the scripts of this branch, three threads
+and ``CHECKS_DIR`` set to a scratch folder. The tree's structure comes from
+each level's final DEF. The trials build the clock tree again with the flow's
+own step on a copy of a release's placed database, and are judged at the tree
+builder's estimate after the flow's post-tree step (SRAM leaves and repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Gives
+   * - Trunk stages
+     - ``make clock-trunk BUILD=RELEASE_BUILD CHECKS_DIR=SCRATCH FLAT_THREADS=3``
+     - the delay, slew and routed wire of each trunk stage
+   * - Clock paths
+     - ``scripts/clock_path.tcl``, in the session and environment of ``make
+       clock-trunk`` with ``CLOCK_PATH_REPORT`` for ``TRUNK_REPORT`` and the
+       extra sinks in ``CLOCK_PATH_SINKS``
+     - every stage to the latest sink of the top and of each copy, and to
+       each release's latest sinks in the other release
+   * - Sink arrivals
+     - ``scripts/clock_sinks.py SS.pins --level top --level u_part1``
+     - the late arrivals of flops, spare flops and SRAMs from the session's
+       pin report
+   * - Tree levels
+     - ``scripts/clock_levels.py 6_final.def ROOT --path SS.stages --level
+       LEVEL``, with the root ``clk_core`` in the partition and
+       ``u_clock_reset.u_core_clock_mux.u_ao/Y`` at the top
+     - the cells, cell types, routed wire, fanout and sinks of each level, the
+       ungated tree and the gated subtrees apart, and where the spare flops
+       hang
+   * - Clock tree trials
+     - ``scripts/cts_trial.sh part|top PLACED_BUILD TRIAL_BUILD [VIEWS_BUILD]
+       [spares-off|spares-hung]``
+     - the tree built again by ``make cts-part`` or ``make cts-top`` on three
+       threads, with the spare flops' clock pins taken off before the tree or
+       hung on its leaves after it, and the top with another release's
+       partition views
+
+The trials rebuilt both releases' trees exactly from their placed databases
+(588 and 741 partition buffers, 1,527 and 1,577 on the top's clk_core, with
+the logs' latencies to 0.1 ps), and their trunk came within 1 ps of sign-off
+on Release 2.1 (223.0 ps against 222.0 ps) and within 6 ps on Release 2.0
+(198.0 ps against 192.0 ps).
+
+The trunk
+~~~~~~~~~
+
+The trunk keeps its route and layers. Its wire delay grew by 2.4 ps and its
+buffers' delay by 27.6 ps, since Release 2.1 reaches the partitions through
+seven buffers where Release 2.0 used six. The top's own tree leaves the trunk
+at the cross in both releases, and at the second repeater in Release 2.0 but
+the third in Release 2.1. At the cross a BUFx8 now feeds the top's tree and
+an added BUFx12f, which feeds the cross buffer, where one BUFx12f did both
+in Release 2.0. The same pattern added the three buffers of Release 1.1
+(`Clock trunk at the top <clock-trunk.rst>`_).
+
+.. list-table:: Run: trunk stages (``make clock-trunk``) on both releases, SS, ``u_part1``, delay of each buffer and of the wire before the next input
+   :header-rows: 1
+
+   * - Stage
+     - Release 2.0
+     - Release 2.1
+   * - Mux output to the root buffer
+     - 3.6 um, 0.6 ps
+     - 7.1 um, 0.8 ps
+   * - Root buffer ``clkbuf_0``
+     - BUFx16f at (413.3, 31.6), 22.9 ps
+     - BUFx16f at (413.5, 41.6), 23.2 ps
+   * - Wire
+     - 143.3 um, 18.2 ps
+     - 120.2 um, 14.7 ps
+   * - Repeater ``clkbuf_2_0_0``
+     - BUFx12f at (364.0, 124.5), two loads with the top's tree, 28.0 ps
+     - BUFx12f at (368.1, 115.3), one load, 23.0 ps
+   * - Wire
+     - 197.9 um with the branch, 17.9 ps
+     - 117.1 um, 16.5 ps
+   * - Repeater ``clkbuf_3_0_0``
+     - BUFx12f at (312.6, 180.1), 23.6 ps
+     - BUFx16f at (317.3, 179.8), two loads with the top's tree, 28.4 ps
+   * - Wire
+     - 71.7 um, 8.3 ps
+     - 202.3 um with the branch, 10.8 ps
+   * - Repeater ``clkbuf_4_0_0``
+     - BUFx12f at (252.1, 179.8), 20.3 ps
+     - BUFx12f at (265.5, 182.8), 22.2 ps
+   * - Wire to the cross
+     - 83.7 um, 8.6 ps
+     - 124.5 um, 13.7 ps
+   * - Branch buffer at the cross, to the cross buffer and the top's tree
+     - ``clkbuf_5_0__f`` BUFx12f at (184.2, 181.7), 18.9 ps
+     - ``clkbuf_5_0_0`` BUFx8 at (177.4, 183.1), 29.9 ps, then 1.5 um and
+       0.3 ps
+   * - Added buffer at the cross ``clkbuf_6_0__f``
+     -
+     - BUFx12f at (177.1, 182.8), 15.7 ps
+   * - Wire
+     - 9.8 um, 1.0 ps
+     - 3.2 um, 0.5 ps
+   * - Cross buffer ``clkbuf_leaf_0``, four partition pins
+     - BUFx12f at (176.1, 182.2), 20.6 ps
+     - BUFx12f at (176.2, 184.1), 19.5 ps
+   * - Wire to the partition's first cell
+     - 40.5 um, 3.3 ps
+     - 40.4 um, 2.8 ps
+   * - Buffers, their delay and the wires' delay
+     - 6, 134.3 ps, 57.7 ps
+     - 7, 161.8 ps, 60.1 ps
+   * - Routed trunk wire with the branches' stubs
+     - 550.6 um
+     - 616.3 um
+   * - Trunk
+     - 192.0 ps
+     - 222.0 ps
+
+The trunk is not the shortest path that its route allows. The tree builder
+balances each partition's clock pin, whose view carries the partition's own
+insertion delay, against the top's registers, and the trunk takes whatever
+delay that balance leaves it. The trials on the top show how the buffers
+follow the spare flops. On Release 2.1's placement with the top's 206 spare
+flops off the tree the trunk has four buffers and 203.2 ps, where the release
+has seven and 223.0 ps at the same estimate. With Release 2.0's partition
+views in place of 2.1's it keeps seven buffers and grows to 251.1 ps, so a
+partition 27.6 ps faster made the trunk 28.1 ps slower.
+
+.. list-table:: Runs: clock tree trials of the top (``scripts/cts_trial.sh top``), at the tree builder's estimate, SS
+   :header-rows: 1
+
+   * - Placement, partition views, spare flops
+     - clk_core sinks
+     - Buffers
+     - Path depth
+     - Trunk to ``u_part1``
+     - Latest top sink
+   * - 2.0, 2.0, none
+     - 12,114
+     - 1,527
+     - 8 to 20
+     - 198.0 ps, 6 buffers
+     - 503.2 ps
+   * - 2.1, 2.1, on the tree (the release)
+     - 12,234
+     - 1,577
+     - 9 to 21
+     - 223.0 ps, 7 buffers
+     - 579.0 ps
+   * - 2.1, 2.1, off the tree
+     - 12,114
+     - 1,569
+     - 6 to 17
+     - 203.2 ps, 4 buffers
+     - 582.6 ps
+   * - 2.1, 2.0, on the tree
+     - 12,234
+     - 1,573
+     - 9 to 20
+     - 251.1 ps, 7 buffers
+     - 587.7 ps
+   * - 2.1, 2.0, off the tree
+     - 12,114
+     - 1,568
+     - 6 to 16
+     - 190.4 ps, 4 buffers
+     - 548.4 ps
+
+Of the trunk's growth of 25.0 ps at the estimate, 19.8 ps goes with the spare
+flops' clock pins, through the balance that sets the trunk's buffers, and
+5.2 ps with the top's placement and the partition's views together. The
+responses do not add: the partition's views move the trunk by +28.1 ps with
+the spare flops on the tree and by -12.8 ps with them off. The latest top
+sink does not follow the trunk either. It is set by the top's own tree, which
+came out 45.2 ps later on Release 2.1's placement than on 2.0's with the
+spare flops off and 2.0's views (548.4 ps against 503.2 ps).
+
+The spare flops cost the top little tree of their own. The 120 on clk_core
+hang at levels 17 and 18 like the flops beside them, 116 of them share a leaf
+with the function's flops, and 2 buffers with 32.9 um of wire drive spare
+flops alone.
+
+.. list-table:: Run: tree levels of the top's clk_core tree (``scripts/clock_levels.py`` on both final DEFs) and sink arrivals at SS (``scripts/clock_sinks.py``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Cells, with the 92 clock gates
+     - 1,625
+     - 1,675
+   * - BUFx16f, BUFx12f, BUFx8, BUFx4
+     - 77, 601, 310, 545
+     - 76, 642, 121, 744
+   * - Cells and routed wire on the ungated tree
+     - 456, 10,908.8 um
+     - 400, 11,424.4 um
+   * - Cells and routed wire behind a clock gate
+     - 1,169, 20,634.8 um
+     - 1,275, 21,406.0 um
+   * - Level of the partition pins
+     - 6
+     - 7
+   * - Levels of the top's flops and SRAMs
+     - 15 to 18
+     - 17 to 19
+   * - Flops on no clock gate, late
+     - 3,996 at 457.5 to 493.3 ps
+     - 3,996 at 525.3 to 563.1 ps
+   * - SRAMs, late
+     - 470.1 to 478.6 ps
+     - 537.1 to 571.6 ps
+   * - Spare flops on clk_core, late
+     -
+     - 120 at 524.7 to 563.0 ps
+
+The latest sink of Release 2.1, a sequence-store SRAM at 571.6 ps, is reached
+through a branch that leaves the trunk at the cross and passes six BUFx4 of
+22.2 to 27.0 ps each within 20 um of it before it runs east along the
+partitions' trunk edge, 18 cells in all.
+
+The partition tree
+~~~~~~~~~~~~~~~~~~
+
+Only 2,307 of the partition's 23,251 flops, its four SRAMs and its 21 clock
+gates hang on the ungated clk_core tree. The other 20,944 flops are behind the
+gates. The 89 spare flops must be on the ungated root, and they lie in 44
+clusters over the whole core, so in Release 2.1 the ungated tree reaches
+places that it did not reach before, and the tree builder balances every
+other sink against it. The whole tree came out about 28 ps later, not the
+spare flops alone. The function's flops arrive 275.0 to 298.2 ps after the
+pin (246.8 to 267.3 ps in Release 2.0, means 282.1 and 254.4 ps), the spare
+flops 275.3 to 295.1 ps, and the SRAMs 293.3 to 295.2 ps (259.2 to 270.5 ps).
+The latest sink is a function flop behind a clock gate,
+``g_lane[1].u_profile.read_data[117]``.
+
+.. list-table:: Run: tree levels of the partition (``scripts/clock_levels.py`` on both final DEFs), counted from the partition pin, clock gates included
+   :header-rows: 1
+
+   * - Level
+     - Cells, 2.0 / 2.1
+     - Routed wire, 2.0 / 2.1
+     - Mean fanout, 2.0 / 2.1
+     - Sinks, 2.0 / 2.1
+   * - 1 to 3
+     - 4 / 3
+     - 218.1 / 244.0 um
+     - 1.8 / 1.7
+     - 0 / 0
+   * - 4 to 8
+     - 79 / 45
+     - 2,636.6 / 988.6 um
+     - 3.0 / 1.4
+     - 0 / 0
+   * - 9
+     - 159 / 22
+     - 7,346.6 / 721.4 um
+     - 44.1 / 2.3
+     - 6,758 / 0
+   * - 10
+     - 246 / 50
+     - 11,953.4 / 2,231.5 um
+     - 46.5 / 5.7
+     - 11,322 / 0
+   * - 11
+     - 115 / 284
+     - 4,754.2 / 11,375.8 um
+     - 41.8 / 37.2
+     - 4,795 / 10,192 (15 spare flops)
+   * - 12
+     - 10 / 362
+     - 489.5 / 13,119.5 um
+     - 38.0 / 36.3
+     - 380 / 13,152 (74 spare flops)
+   * - All
+     - 613 / 766
+     - 27,407.6 / 28,684.8 um
+     -
+     - 23,255 / 23,344
+
+The cells are 592 buffers and 21 gates in Release 2.0 (BUFx12f 492, BUFx8
+73, BUFx16f 14, BUFx4 13) and 745 buffers and the same 21 gates in 2.1
+(BUFx12f 606, BUFx8 105, BUFx16f 13, BUFx4 21). The ungated tree grew from
+165 to 213 cells and the gated subtrees from 448 to 553. Every sink now hangs
+at level 11 or 12, where Release 2.0 had most at levels 9 and 10, and the
+largest leaf drives 57 pins instead of 64. Of the 89 spare flops, 67 share a
+leaf with the function's flops and 22 sit on leaves of spare flops alone, and
+10 cells with 277.7 um of wire drive spare flops alone.
+
+.. list-table:: Run: clock paths (``scripts/clock_path.tcl``) to ``u_part1/g_lane[1].u_profile.read_data[117]`` at SS, the wire to each cell's input and the cell
+   :header-rows: 1
+
+   * - Level
+     - Release 2.0
+     - Release 2.1
+   * - 1, root
+     - BUFx16f, 21.3 ps
+     - BUFx16f, 20.8 ps
+   * - 2
+     - BUFx12f, 8.3 + 19.4 ps
+     - BUFx12f, 7.7 + 18.9 ps
+   * - 3
+     - BUFx12f, 9.8 + 20.1 ps
+     - BUFx16f with three loads, 8.4 + 24.8 ps
+   * - 4
+     - BUFx8 driving 0.6 fF, 7.2 + 25.8 ps
+     - BUFx12f, 7.9 + 20.0 ps
+   * - 5
+     - BUFx12f, 0.8 + 16.9 ps
+     - BUFx12f, 2.2 + 19.2 ps
+   * - 6
+     - BUFx12f, 2.6 + 17.2 ps
+     - BUFx12f, 1.3 + 17.7 ps
+   * - 7
+     - BUFx12f, 10.4 + 19.4 ps
+     - BUFx8 driving 0.9 fF, 7.6 + 26.0 ps
+   * - 8
+     - leaf BUFx12f, 1.1 + 14.7 ps
+     - BUFx12f, 0.6 + 15.3 ps
+   * - 9
+     - the read gate's ICGx3, 0.3 + 17.4 ps
+     - leaf BUFx12f, 0.2 + 16.1 ps
+   * - 10
+     - the gate's root BUFx16f, 0.3 + 22.2 ps
+     - the read gate's ICGx3, 1.7 + 18.8 ps
+   * - 11
+     - the gate's leaf BUFx12f with 19 flops, 6.0 + 21.7 ps
+     - the gate's root BUFx16f, 0.4 + 21.5 ps
+   * - 12
+     -
+     - the gate's leaf BUFx8 with 21 flops, 5.4 + 32.1 ps
+   * - Cells and their delay, wires and theirs (with 2.8 and 3.7 ps to the flop)
+     - 11, 216.0 ps, 49.6 ps
+     - 12, 251.3 ps, 47.0 ps
+   * - From the pin
+     - 265.6 ps (the latest sink of 2.0 was an SRAM at 270.5 ps)
+     - 298.2 ps
+
+The path passes one more ungated level (21.2 ps more to the gate), and
+behind the gate a BUFx8 leaf with two more flops takes 10.4 ps more than the
+BUFx12f of Release 2.0. Its wires are 2.6 ps faster, so the growth is in the
+cells and their number, not in wire length.
+The trials split the growth between the spare flops and the placement that
+the spare clusters moved.
+
+.. list-table:: Runs: clock tree trials of the partition (``scripts/cts_trial.sh part``), at the tree builder's estimate, SS
+   :header-rows: 1
+
+   * - Placement, spare flops
+     - Sinks
+     - Buffers
+     - Path depth
+     - Latency by the tree builder
+     - Latest sink
+   * - 2.0, none
+     - 23,251
+     - 588
+     - 9 to 12
+     - 266.2 to 279.0 ps
+     - 299.7 ps
+   * - 2.1, on the tree (the release)
+     - 23,340
+     - 741
+     - 11 to 12
+     - 290.8 to 301.9 ps
+     - 326.2 ps
+   * - 2.1, off the tree
+     - 23,251
+     - 623
+     - 10 to 12
+     - 278.0 to 289.2 ps
+     - 311.5 ps
+   * - 2.1, hung after the tree on the nearest ungated leaf, at most two a
+       leaf
+     - 23,340
+     - 623
+     - 10 to 12
+     - 278.0 to 289.2 ps
+     - 384.3 ps (``spare_13_flop_25``)
+
+Of the growth of 26.5 ps at the estimate, 14.7 ps and 118 buffers go with
+the spare flops' clock pins, and 11.8 ps and 35 buffers with the placement.
+The latest sink at the estimate is the SRAM ``g_lane[0].u_profile.u_ram`` in
+the first three trials. With the spare flops off, the tree comes close to
+Release 2.0's, with 180 cells on the ungated tree, 468 behind the gates, most
+sinks at level 10 and leaves of up to 64 pins. The spare flops thus cost 33 cells on the
+ungated tree, and 85 behind the gates that only balance against it. Hung on
+the built tree's leaves, the spare flops stand up to 98.7 um from a register
+of their leaf, because the ungated leaves are few, and the latest of them
+arrives 58 ps after the release's latest sink.
+
+Winning the delay back
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is a metal-only change, so neither tree changes in this release. No
+buffer is added, moved or resized, and the figures above hold for ECO 2's
+layouts. The measures below are for a later release that lays both levels
+out again.
+
+- Keep the spare flops' clock pins out of the tree's balance. The simplest
+  form ties CLK low like D, SI and SE, and a fix that takes a spare flop
+  wires CLK in metal to a leaf of its clock. That is the trial with the spare
+  flops off: the partition tree comes out 14.7 ps earlier and the trunk
+  returns to four buffers. The cost falls on the fix, which routes up to
+  about 100 um of clock wire in the partition (the hung trial's 98.7 um) and
+  must time the late arrival of that leaf. The insertion check, which fails
+  on a register clock pin that sees no clock, must then count the tied spare
+  flops apart, as the scan tracers already do for their tied inputs.
+- Do not hang the spare flops on the built tree's nearest leaves. The trial
+  put the latest of them at 384.3 ps, 58 ps after the release's latest sink.
+  Where the spare flops must stay clocked, place each cluster's flop pair
+  beside a flop of the ungated tree, so that it joins an existing leaf. That
+  was not tried.
+- Build the trunk from the root to the cross buffer as a fixed chain before
+  the tree builder runs, with about the four buffers that the trials without
+  spare flops built, the partition pins at its end and the top's tree
+  balanced to their arrival. The trunk's wire takes only 60.1 ps of its
+  222.0 ps over segments of 117 to 202 um on M6 and M7, so the gain is in the
+  buffers at the cross, not in the repeaters' spacing. Without a fixed trunk
+  a faster partition is taken back by the trunk, as the trial with Release
+  2.0's views showed (+28.1 ps). The fixed chain was not tried.
+- Sizing single buffers gains little. The latest partition path carries two
+  BUFx8 (26.0 ps at level 7 driving 0.9 fF, and 32.1 ps at the gate's leaf),
+  but the partition's SRAMs arrive within 3 ps of the latest sink, so the
+  latest sink moves only a few ps.
+
+.. list-table:: Margins at SS now and with the spare flops off the tree, from the trials at the tree builder's estimate
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Release 2.1, sign-off
+     - Later release, estimate
+     - Basis
+   * - Trunk
+     - 225 ps
+     - 222.1 ps, 2.9 ps left
+     - about 190 to 203 ps, about 22 to 35 ps left
+     - the trunks of the top's trials with the spare flops off (190.4 ps with
+       Release 2.0's partition views, 203.2 ps with 2.1's), which came within
+       1 ps of sign-off as built
+   * - Partition tree
+     - 310 ps
+     - 298.2 ps, 11.8 ps left
+     - about 283.5 ps, about 26.5 ps left
+     - 298.2 ps less the 14.7 ps of the partition trials
+   * - Latest sink from CLKOUT
+     - 640 ps
+     - 571.6 ps, 68.4 ps left
+     - not projected
+     - the top's own tree sets it, and no trial moved it earlier with the spare
+       flops off (582.6 ps against 579.0 ps)
+
+Added as segments (38.1 + 203 + 283.5 ps), the partitions' latest sink would
+come near 525 ps, but the top's own registers are balanced against it and
+arrived 13.2 ps after the partitions' latest sink in Release 2.1, and the
+trials did not show them following.
+
+Not established
+~~~~~~~~~~~~~~~
+
+- The later release's figures are projections from trials judged at the tree
+  builder's estimate. None was routed or extracted.
+- Each trial ran once, but the partition's trial with its spare flops off,
+  which ran twice with the same result. The tree builder repeated both
+  releases' trees exactly, but its response to a change is not additive (the
+  views' effect on the trunk changes sign with the spare flops).
+- The top's hung trial stopped, because the ungated leaves of a port clock
+  (the clock of ``spare_43_flop_26``) had no room at four spare flops a leaf.
+  The top was not measured with its spare flops hung on the tree.
+- Why the top's own tree came out 45.2 ps later on Release 2.1's placement
+  was not traced, nor which placement change in the partition gives its
+  11.8 ps.
+- TT and FF were not traced stage by stage.
+- ``scripts/clock_sinks.py`` tells an SRAM from a flop by the pin name
+  (``clk`` against ``CLK``), and ``scripts/clock_levels.py`` takes a cell for
+  a sink when it is no buffer, inverter or clock gate.
