@@ -93,3 +93,36 @@ clock-trunk:
 	@grep -E '^(insertion SS split|clock trunk|PASS|FAIL)' $(CHECKS_DIR)/clock_trunk/SS.log
 	@$(PYTHON) scripts/clock_trunk_wires.py $(CHECKS_DIR)/clock_trunk/SS.stages $(TOP_RESULTS)/6_final.def \
 	  | tee $(CHECKS_DIR)/clock_trunk/SS.wires
+
+# Clock path stages at SS to the latest sink of each level and to named sinks
+CLOCK_PATH_SINKS ?=
+.PHONY: clock-path clock-levels clock-trial
+clock-path:
+	@mkdir -p $(CHECKS_DIR)/clock_path
+	@echo "clock path SS"
+	@$(call flat_env,SS) FLAT_SDC=constraints/cle_top_func.sdc \
+	  INSERTION_CORNER=SS INSERTION_CLOCK=clk_core INSERTION_SOURCE=u_pll/CLKOUT INSERTION_CAP_PS=$(INSERTION_CAP_PS) \
+	  INSERTION_SINK_CELLS="DFF* SDF* ASYNC_DFF* DLL* fakeram*" INSERTION_MUX_PIN=u_clock_reset.u_core_clock_mux.u_ao/Y INSERTION_PART_CLOCK=clk_core \
+	  INSERTION_REPORT=$(CHECKS_DIR)/clock_path/SS.pins CLOCK_PATH_REPORT=$(CHECKS_DIR)/clock_path/SS.stages \
+	  CLOCK_PATH_SINKS='$(CLOCK_PATH_SINKS)' \
+	  $(FLAT_CMD) scripts/clock_path.tcl > $(CHECKS_DIR)/clock_path/SS.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_path/SS.log; exit 1; }
+	@grep -E '^(insertion SS split|clock path|PASS|FAIL)' $(CHECKS_DIR)/clock_path/SS.log
+
+# Clock sink arrivals by kind and tree levels of both levels, from the clock path run
+clock-levels:
+	@$(PYTHON) scripts/clock_sinks.py $(CHECKS_DIR)/clock_path/SS.pins --level top --level u_part1 \
+	  | tee $(CHECKS_DIR)/clock_path/SS.sinks
+	@$(PYTHON) scripts/clock_levels.py $(PART_RESULTS)/6_final.def clk_core \
+	  --path $(CHECKS_DIR)/clock_path/SS.stages --level u_part1 > $(CHECKS_DIR)/clock_path/part.levels
+	@$(PYTHON) scripts/clock_levels.py $(TOP_RESULTS)/6_final.def u_clock_reset.u_core_clock_mux.u_ao/Y \
+	  --path $(CHECKS_DIR)/clock_path/SS.stages --level top > $(CHECKS_DIR)/clock_path/top.levels
+	@grep -h -E '^clock (levels|cells|sinks|spare)' $(CHECKS_DIR)/clock_path/part.levels $(CHECKS_DIR)/clock_path/top.levels
+
+# Clock tree trials of both levels, as built and with the spare flops off the tree
+CLOCK_TRIAL_DIR ?= $(BUILD)/clock_trial
+clock-trial:
+	scripts/cts_trial.sh part $(BUILD) $(CLOCK_TRIAL_DIR)/part
+	scripts/cts_trial.sh part $(BUILD) $(CLOCK_TRIAL_DIR)/part-spares-off $(BUILD) spares-off
+	scripts/cts_trial.sh top $(BUILD) $(CLOCK_TRIAL_DIR)/top
+	scripts/cts_trial.sh top $(BUILD) $(CLOCK_TRIAL_DIR)/top-spares-off $(BUILD) spares-off
