@@ -316,24 +316,22 @@ for a read that is served, the data word replaced by the register value.
    * - 5
      - ERROR
      - Refused without effect: no such register, wrong direction, or a value
-       out of range
+       out of range (PLL_MULT, OCCASION.SUBBANDS)
    * - 6
      - INCOMPLETE
-     - A core reset came during the access, or a slow clk_core made it
-       outlast the node's wait. A store row may or may not have been
-       written, and a register was reset anyway
+     - A core reset came during the access. A store row may or may not have
+       been written, and a register was reset anyway
    * - 7
      - NODE_BUSY
      - Refused without effect: the previous core access had not finished
 
-A core access (a core register, or the eighth word of a store row) takes up
-to 6 ring_clk cycles while clk_core runs at 327 MHz or faster (a period of
-3,054 ps, the slowest tested). With a slower clk_core, which a small
-PLL_MULT gives, an access can outlast the node's 6 cycles and then gets
-INCOMPLETE although no core reset came. Frames that need the core must start at least 8 cycles
-apart, or the later one gets NODE_BUSY. Store words 0 to 6 of a row and the
-PLL registers do not use the core, so those frames can follow each other
-without a gap.
+A core access (a core register, or the eighth word of a store row) finishes
+within the node's 8-cycle delay at every clk_core that PLL_MULT accepts (see
+`Multiplier range`_), so in functional operation it gets INCOMPLETE only
+when a core reset comes during it. Frames that need the core must start at
+least 8 cycles apart, or the later one gets NODE_BUSY. Store words 0 to 6 of
+a row and the PLL registers do not use the core, so those frames can follow
+each other without a gap.
 
 Registers
 ~~~~~~~~~
@@ -349,8 +347,8 @@ Registers
    * - 0x0000
      - VERSION
      - R
-     - 0x0200 + LANES
-     - 15:8 version 2, 3:0 number of lanes
+     - 0x0300 + LANES
+     - 15:8 version 3, 3:0 number of lanes (LANES). 0x0302 at LANES = 2
    * - 0x0001
      - PLL_CTRL
      - RW
@@ -358,9 +356,11 @@ Registers
      - 0 EN. The PLL runs while EN is 1 and scan_mode is 0
    * - 0x0002
      - PLL_MULT
-     - RW, LOCKED while EN = 1
+     - RW, LOCKED while EN = 1, ERROR out of range
      - 0x800B (core_rst_n only)
-     - 6:0 integer and 15:8 fraction (1/256) of the multiplier, 11.5 at reset
+     - 6:0 integer and 15:8 fraction (1/256) of the multiplier, 11.5 at
+       reset. Accepted from 3.0 to 11.5 (0x0003 to 0x800B), a clk_core of
+       368.64 to 1,413.12 MHz. Bit 7 is reserved
    * - 0x0003
      - PLL_STATUS
      - R
@@ -419,6 +419,74 @@ DOWN when the core could not take the row at that moment.
 An occasion is running (STATUS.BUSY) from its first accepted beat until its
 last result beat has left the results FIFO, or until it is aborted.
 
+Multiplier range
+~~~~~~~~~~~~~~~~
+
+PLL_MULT gives the multiplier ``M = int + frac/256`` from its integer part
+(bits 6:0) and fraction (bits 15:8), and clk_core is M times ref_clk. A
+write is served when 3.0 <= M <= 11.5, that is from 0x0003 (368.64 MHz,
+2,713 ps) to 0x800B (1,413.12 MHz, 707.65 ps). Any other value, 0 among
+them, gives ERROR, and PLL_MULT keeps its value, so the next EN = 1 locks at
+the multiplier it had. Bit 7 takes no part in the multiplier or in the
+check. It is ignored on writes and reads 0, so 0x808B is served as 11.5.
+While EN is 1 every write gives LOCKED, whether or not the value is in
+range.
+
+The upper bound is the clk_core at which the design is signed off. The lower
+bound keeps every core access within the node's wait. The node raises
+acc_req on the ring_clk edge that takes the frame's data word (edge 0 below),
+and the header leaves on edge 5 with the status that the node holds just
+before that edge. Each side takes the other's handshake through a two-flop
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ring_clk 0
+     - acc_req rises
+   * - clk_core 1
+     - The core's synchronizer takes acc_req, on the first clk_core edge
+       after ring_clk 0
+   * - clk_core 2
+     - req_seen rises
+   * - clk_core 3
+     - The access runs (run is set)
+   * - clk_core 4
+     - acc_ack rises with acc_status and acc_rdata
+   * - ring_clk 2
+     - The node's synchronizer takes acc_ack, at the latest
+   * - ring_clk 3
+     - ack_seen rises
+   * - ring_clk 4
+     - The node stores the result (result_valid)
+   * - ring_clk 5
+     - The header leaves with core_header[6] and the core's status
+
+A synchronizer whose first flop goes metastable may resolve to the old value
+and take the bit one edge later. A clk_core edge up to one resolution window
+w after acc_req changes can therefore miss it, and acc_ack must rise at least
+w before ring_clk 2. The access finishes in time when::
+
+    4 T_core + 2 w < 2 T_ring = 20,000 ps   (ring_clk at 100 MHz)
+
+With w = 0 the slowest clk_core period is 5,000 ps (200 MHz, M = 1.63).
+With the 300 ps window of the unit tests' synchronizer model it is
+4,850 ps. The fall of acc_ack must also be seen before a frame that follows
+8 cycles later, which allows three clk_core periods in the same two ring_clk
+cycles, so that limit is looser.
+
+At M = 3.0 (2,713 ps) the access takes at most 4 x 2,713 + 600 = 11,452 ps
+of the 20,000 ps, a margin of 8,548 ps (0.85 ring_clk cycles). The period
+is 2,137 ps below the 4,850 ps limit, and the clk_core frequency is 1.79
+times the slowest one that finishes. The unit tests' record-count race bench
+agrees: with the late-resolving model every run at 4,850 ps and below
+passed and every run at 4,860 ps got INCOMPLETE, and with the plain
+synchronizers the first INCOMPLETE came at 5,000 ps (run record ECO 2
+multiplier range). A ring_clk faster than 100 MHz shortens the wait in
+proportion.
+
 Record count
 ~~~~~~~~~~~~
 
@@ -476,8 +544,8 @@ A write to RECORDS gives ERROR whether or not the core is up, since the
 node answers it without the core.
 
 Software tells this design from one without RECORDS by VERSION bits 15:8,
-which read 2 here and 1 in the earlier design. Address 0x0014 gives ERROR
-there, as any unused address does.
+which read 1 in that design. Address 0x0014 gives ERROR there, as any unused
+address does.
 
 Requests that can meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -492,8 +560,10 @@ Requests that can meet
    * - CTRL or CLEAR write while an occasion runs
      - Served
    * - PLL_MULT write while EN = 1
-     - LOCKED, no effect. Clear EN first, so the PLL configuration is
-       static whenever the PLL is locked
+     - LOCKED, no effect, also for a value out of range. Clear EN first, so
+       the PLL configuration is static whenever the PLL is locked
+   * - PLL_MULT write below 3.0 or above 11.5 while EN = 0
+     - ERROR, no effect
    * - Core access while clk_core is stopped or the core is in reset
      - DOWN, no effect. The PLL registers are served
    * - A frame needing the core while the previous core access runs
@@ -510,7 +580,12 @@ Clocks, power-up and PLL
 
 clk_core is the PLL output, 1,413.12 MHz (ref_clk times 11.5). After power-up
 the PLL is disabled and clk_core is stopped. Firmware writes PLL_MULT if
-needed, then PLL_CTRL.EN = 1, and waits for PLL_STATUS.CORE_UP. The core reset
+needed, within 3.0 to 11.5, then PLL_CTRL.EN = 1, and waits for
+PLL_STATUS.CORE_UP.
+
+Software tells this design from Release 2.1 and 2.0 by VERSION bits 15:8,
+which read 3 here and 2 there. Those releases serve a PLL_MULT write of any
+value. The core reset
 is released, synchronized to clk_core, once core_rst_n is high and the PLL is
 locked. Loss of lock asserts the core reset. In scan mode the core reset
 follows core_rst_n alone.
