@@ -9,20 +9,21 @@
  
      integer i;
  
-@@ -111,6 +111,12 @@
+@@ -111,6 +111,13 @@
      wire at_store = (address[15:13] == 3'b001);
      wire row_last = (address[2:0] == 3'd7);
  
 +    // Multipliers from 3.0 to 11.5 in steps of 1/256. Above 11.5 clk_core
-+    // runs past its signed-off frequency, and below 3.0 a core access may
-+    // outlast the node's wait. Bit 7 is not part of the multiplier.
++    // runs past its signed-off frequency, and from 3.0 up a core access
++    // leaves most of the node's wait to spare. Bit 7 is not part of the
++    // multiplier.
 +    wire [14:0] mult_requested = {value[6:0], value[15:8]};
 +    wire        mult_in_range = (mult_requested >= 15'h0300) & (mult_requested <= 15'h0B80);
 +
      wire core_register = at_ctrl | at_occasion | at_hyp | (at_status & ~is_write) | (at_clear & is_write) |
          (at_records & ~is_write);
      wire core_row = at_store & is_write & row_last;
-@@ -135,7 +141,13 @@
+@@ -135,7 +142,13 @@
              local_read = ~is_write;
              local_data = {15'd0, pll_en};
          end else if (at_pll_mult) begin
@@ -37,7 +38,7 @@
              local_read = ~is_write;
              local_data = {pll_mult_frac, 1'b0, pll_mult_int};
          end else if (at_pll_status & ~is_write) begin
-@@ -262,7 +274,7 @@
+@@ -262,7 +275,7 @@
                  pll_mult_int <= 7'd11;
                  pll_mult_frac <= 8'h80;
              end
