@@ -372,5 +372,6 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include eco.mk
+include xor.mk
 include power.mk
 include measure.mk

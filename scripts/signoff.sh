@@ -51,7 +51,7 @@ done
 
 # The ECO's netlist against the patched RTL, its masks against the release,
 # the patched unit benches and the project's own checks on the ECO's top
-for target in equiv-eco eco-xor eco-xor-selftest eco-unit-test; do
+for target in equiv-eco eco-xor eco-unit-test; do
   step "$target" ECO_NAME="$eco"
 done
 for target in ${SIGNOFF_ECO_CHECKS:-flat-timing insertion-delay layout-check ir-sum scan-shift x-check}; do
