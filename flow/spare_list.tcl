@@ -34,7 +34,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lappend inputs "[[$iterm getMTerm] getName]=$net_name"
 
     # Mark a spare whose input has left the cluster's tie nets as used
-    if {$net_name ne "" && ![string match ${prefix}*_tie_*_y $net_name]} {
+    # A spare flop's clock pin is on the tree from the start, so it tells nothing.
+    if {$net_name ne "" && ![$iterm isClocked] && ![string match ${prefix}*_tie_*_y $net_name]} {
       set use used
     }
   }
