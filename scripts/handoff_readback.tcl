@@ -337,6 +337,21 @@ if {[catch {
       if {$use ni {free used tie}} {
         mismatch "spares/$level.csv marks $name as '$use'"
       }
+
+      # Hold a free spare to its ties: open outputs, inputs on tie nets or the clock
+      if {$use eq "free"} {
+        foreach pair $outputs {
+          if {[lindex [split $pair =] 1] ne ""} {
+            mismatch "spares/$level.csv marks $name as free with its output $pair"
+          }
+        }
+        foreach pair $inputs {
+          lassign [split $pair =] pin net_name
+          if {$pin ne "CLK" && ![string match $::env(CHECK_SPARE_PREFIX)*_tie_*_y $net_name]} {
+            mismatch "spares/$level.csv marks $name as free with $pin on $net_name"
+          }
+        }
+      }
       foreach pair [concat $inputs $outputs] {
         lassign [split $pair =] pin net_name
         set net [get_nets -quiet -of_objects [get_pins -quiet $scope$name/$pin]]
