@@ -255,3 +255,49 @@ Targets
 
 If the change could not be built from the spares in reach, the plan would
 say what is missing. One cluster holds it, so nothing is missing.
+
+Metal-only procedure
+--------------------
+
+This is how ECO 2 was made, and how the next metal-only ECO can follow it.
+``NAME`` is the ECO's name (``eco2`` here), which make takes as
+``ECO_NAME``.
+
+1. Build the released top from a checkout of the released sources with the
+   pinned thread count (``make gds-top``, NUM_CORES = 8), and take the
+   checksum of ``build/flow/cle_top/results/asap7/cle_top/base/6_final.def``
+   with ``sha256sum``. Commit it as ``eco/NAME/start.sha256`` with a comment
+   that says how it was taken.
+2. Write the RTL change as a patch in ``eco/NAME/`` and the bench change as a
+   second patch (``make eco-src ECO_NAME=NAME`` applies both to a copy under
+   ``build/NAME/src``). Specify the change in the Interface specification.
+3. Synthesize the patched copy (``make synth-eco``) and list the register
+   inputs that change (``make eco-plan``, which writes
+   ``build/NAME/plan.log``).
+4. Find, in the released routed netlist (``make handoff``,
+   ``netlist/cle_top.v``), the nets that each changed function can be built
+   from, write the change as gates of the spare mix, and choose the cluster
+   from the hand-off spare list (``spares/cle_top.csv``, cells marked
+   free). Write every pin to connect into ``eco/NAME/connections.tsv``, one
+   line a pin: instance, pin, new net and the net that the released top has
+   on it (a glob for the spare ties, ``-`` for none). New nets take the
+   prefix ``NAME_``. Commit the plan in ``runs/NAME.rst`` before the stage
+   changes, and have it reviewed.
+5. Run ``make eco-metal ECO_NAME=NAME``. The stage checks the released DEF
+   against the checksum and the start database against the DEF, makes each
+   connection after checking the released net, takes the wires off every
+   touched net and routes them again by incremental global and detailed
+   routing. It stops on any cell added, removed, moved, flipped or resized,
+   any router marker and any antenna violation.
+6. Run ``make eco ECO_NAME=NAME`` for the flow's final stages (report,
+   netlist, SPEF, GDS) of the flow variant ``NAME``, and ``make eco-xor``
+   for the masks. Every layer below M1 must show no difference.
+7. Prove the ECO's netlist against the patched RTL (``make equiv-eco``) and
+   write ``signoff/cle_top_NAME.toml`` from the top's configuration with a
+   [frozen] table that starts from the released routed DEF and the ECO's
+   goals. Run ``make eco-design`` and ``make signoff-eco``, then the own
+   checks (``make eco-flat-timing`` and the rest, as ``scripts/signoff.sh``
+   lists them).
+8. Hand over with ``make handoff`` (``HANDOFF_TOP`` follows ``ECO_NAME``),
+   compare the LEF with ``make handoff-compare``, and check that the spare
+   lists mark the used cells.
