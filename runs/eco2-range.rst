@@ -83,3 +83,144 @@ The bound of 3.0 (2,713 ps) lies 2,137 ps a period below the limit with
 late resolution, and its access needs at most 11,452 ps of the 20,000 ps,
 8,548 ps to spare. The sweep ran with ring_clk at exactly 100 MHz. A
 faster ring_clk, and a real synchronizer's window, were not measured.
+
+Bench patch
+-----------
+
+ECO 2's bench patch adds the checks that ``tb/README.rst`` lists under
+PLL_MULT range to the ring and resets runs of the top-level bench, so the
+run list keeps its twelve runs. The bench measures clk_core from the PLL
+model's CLKOUT edges. The existing writes of 0x400C (12.25) in the ring run
+and in the shell's ring bench now expect ERROR with PLL_MULT unchanged, and
+a write of 0x400A (10.25) takes over what they tested. The shell's ring
+bench writes each bound and its neighbour with and without bit 7, and its
+mutant list gains eight mutants of the range check, its status and VERSION.
+
+The patch was applied alone to a copy of Release 2.1's checkout, and with
+the RTL patch by ``make eco-src ECO_NAME=eco2``. Each new check failed on
+Release 2.1 and passed with ECO 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.1 with the bench patch
+     - ECO 2
+   * - Values out of range, ring run
+     - ``write 0002 = 810b: STATUS DONE, expected ERROR``, then
+       ``read 0002 = 810b, expected 800b``, and the same for 400c, 818b,
+       0000, ff7f, 0080, ff82 and ff02
+     - passed
+   * - Write in the first ring cycle after ring_rst_n
+     - ``PLL_MULT = 0000 in the first ring cycle after ring_rst_n: STATUS
+       DONE, expected ERROR``
+     - ``STATUS ERROR``
+   * - EN = 1 after a refused write of 0xFF02
+     - ``period 2.71620 ns, expected 2.71267 ns for PLL_MULT 0003``
+     - ``period 2.71267 ns over 100 cycles``
+   * - EN = 1 after a refused write of 0x810B
+     - ``read 0002 = 810b, expected 800b`` ahead of it
+     - ``period 0.70765 ns over 100 cycles``
+   * - VERSION, every run
+     - ``VERSION = 0202, expected 0301 or 0302``
+     - ``VERSION = 0302, LANES = 2``
+   * - Write in the first ring cycle after core_rst_n alone
+     - ``PLL_MULT = FF02 in the first ring cycle after core_rst_n: STATUS
+       DONE, expected ERROR``, then ``read 0002 = ff02, expected 800b``
+     - ``STATUS ERROR``
+   * - Write in the first ring cycle after all four resets
+     - ``PLL_MULT = 810B in the first ring cycle after all resets: STATUS
+       DONE, expected ERROR``
+     - ``STATUS ERROR``
+   * - Shell ring bench
+     - FAIL, ``read 0000 = 0202, expected 0302``, ``write 0002 = 400c:
+       STATUS DONE, expected ERROR``, ``write 0002 = ff02: STATUS DONE,
+       expected ERROR``
+     - PASS
+
+Release 2.1 fails the ring run with 29 errors and the resets run with 5.
+Four checks pass on Release 2.1 because it already behaves that way: 0x0003,
+0x800B and 0x7F0B are served, bit 7 is ignored in a served value (0x808B,
+0x0083), and a write with EN = 1 gives LOCKED whatever its value. Each was
+seen failing on a mutant of ECO 2's RTL instead. The shell's mutant check
+killed all eight new mutants with its ring bench, and the same mutants on
+the top-level bench gave these first errors in the ring run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant of cle_ring_node
+     - Ring run
+     - Resets run
+   * - Lower bound a step low (0x02FF)
+     - ``write 0002 = ff82: STATUS DONE, expected ERROR``
+     - fails
+   * - Lower bound a step high (0x0301)
+     - ``write 0002 = 0003: STATUS ERROR, expected DONE``
+     - passes
+   * - Upper bound a step high (0x0B81)
+     - ``write 0002 = 810b: STATUS DONE, expected ERROR``
+     - fails
+   * - Upper bound a step low (0x0B7F)
+     - ``write 0002 = 808b: STATUS ERROR, expected DONE``
+     - passes
+   * - Bit 7 in the range check
+     - ``write 0002 = 808b: STATUS ERROR, expected DONE``
+     - passes
+   * - ERROR ahead of LOCKED
+     - ``write 0002 = 810b: STATUS ERROR, expected LOCKED``
+     - passes
+   * - Refused value still stored
+     - ``read 0002 = 810b, expected 800b``
+     - fails
+   * - VERSION of Release 2.1
+     - ``VERSION = 0202, expected 0301 or 0302``
+     - fails
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/run_bench.sh`` in the ECO's copy (Verilator)
+     - 12 of 12 BENCH PASS
+   * - The same twelve runs in the simulator, from ``tb/bench.f`` with the
+       RTL and ``tb/cells``
+     - 12 of 12 BENCH PASS, 27.7 s. The Verilator options of the random-start
+       run were left off, so that run starts from the simulator's own state
+   * - ``make eco-unit-test ECO_NAME=eco2``
+     - passed (part, engine, shell, covariance and partition control benches)
+   * - ``run_tests.py mutants`` in the ECO's copy
+     - 36 mutants, the eight new ones killed, 2 unexpected outcomes (below)
+
+The checks lengthen the ring run from 99.38 us to 105.13 us of simulated
+time and the resets run from 112.05 us to 115.80 us. On this machine the
+twelve Verilator runs of Release 2.1's own bench took 38.8 to 40.0 s in
+three passes, against the 27.6 s that ``tb/README.rst`` gives, and those of
+ECO 2 took 40.8 s in the same minutes (39.3 to 45.0 s under heavier load).
+The 40-second budget could therefore not be shown met on this machine, for
+Release 2.1's bench either.
+
+Not run, and open
+-----------------
+
+* Sign-off's ECO configuration for the top was not on the main branch when
+  this was run, so the sign-off bench, mutant and coverage checks of ECO 2
+  were not run.
+* The shell's mutant check has two unexpected outcomes. The mutant "ring
+  PLL_MULT written while enabled" named text that the RTL patch changed. The
+  bench patch now names the new text, and that mutant alone was then killed
+  by the ring bench. The mutant "AXI view of the core reset released late
+  only" names text that ``rtl/cle_clock_reset.v`` no longer holds on
+  Release 2.1 either, so the mutant check fails there as well. It is outside
+  this ECO and left as it is.
+* From reading the RTL, not from a run: a PLL_CTRL or PLL_MULT write whose
+  data word reaches the node while its copy of the core reset is still low
+  (during core_rst_n and two ring_clk cycles after) gets DONE but does not
+  change the register. The specification gives no outcome for such a write.
+* The top-level bench checks one core read at 3.0. The margin of the range
+  across clock phases rests on the sweep above, which ran with ring_clk at
+  100 MHz and the model's 300 ps window.
