@@ -89,12 +89,22 @@ Bench patch
 
 ECO 2's bench patch adds the checks that ``tb/README.rst`` lists under
 PLL_MULT range to the ring and resets runs of the top-level bench, so the
-run list keeps its twelve runs. The bench measures clk_core from the PLL
-model's CLKOUT edges. The existing writes of 0x400C (12.25) in the ring run
-and in the shell's ring bench now expect ERROR with PLL_MULT unchanged, and
-a write of 0x400A (10.25) takes over what they tested. The shell's ring
-bench writes each bound and its neighbour with and without bit 7, and its
-mutant list gains eight mutants of the range check, its status and VERSION.
+run list keeps its twelve runs. The existing writes of 0x400C (12.25) in
+the ring run and in the shell's ring bench now expect ERROR with PLL_MULT
+unchanged, and a write of 0x400A (10.25) takes over what they tested. The
+shell's ring bench writes each bound and its neighbour with and without
+bit 7, and its mutant list gains eight mutants of the range check, its
+status and VERSION, and names the ring node's changed write enable.
+
+A first version measured clk_core by counting CLKOUT edges in the PLL
+model. ``make eco-design`` refused it, because the sign-off configuration
+takes the PLL model from the checkout and not from the patched copy, so
+sign-off would have run the bench against the unchanged model. The patch
+therefore measures clk_core at the ports instead. At 3.0 clk_core is slower
+than s_axis_aclk, so with tvalid held high the core takes one beat a cycle
+from the full ingress FIFO, and the bench times 256 of them. This measures
+only clocks slower than s_axis_aclk, so the lock at 11.5 is checked by the
+read-back alone.
 
 The patch was applied alone to a copy of Release 2.1's checkout, and with
 the RTL patch by ``make eco-src ECO_NAME=eco2``. Each new check failed on
@@ -115,12 +125,10 @@ Release 2.1 and passed with ECO 2:
      - ``PLL_MULT = 0000 in the first ring cycle after ring_rst_n: STATUS
        DONE, expected ERROR``
      - ``STATUS ERROR``
-   * - EN = 1 after a refused write of 0xFF02
-     - ``period 2.71620 ns, expected 2.71267 ns for PLL_MULT 0003``
-     - ``period 2.71267 ns over 100 cycles``
-   * - EN = 1 after a refused write of 0x810B
-     - ``read 0002 = 810b, expected 800b`` ahead of it
-     - ``period 0.70765 ns over 100 cycles``
+   * - EN = 1 after refused writes of 0xFF02 and 0x400C
+     - ``1.0173 ns a beat from a full FIFO, expected 2.7127 ns for PLL_MULT
+       0003`` (the PLL ran at 12.25)
+     - ``2.7140 ns a beat over 256 beats``
    * - VERSION, every run
      - ``VERSION = 0202, expected 0301 or 0302``
      - ``VERSION = 0302, LANES = 2``
@@ -138,13 +146,13 @@ Release 2.1 and passed with ECO 2:
        expected ERROR``
      - PASS
 
-Release 2.1 fails the ring run with 29 errors and the resets run with 5.
+Release 2.1 fails the ring run with 31 errors and the resets run with 5.
 Four checks pass on Release 2.1 because it already behaves that way: 0x0003,
 0x800B and 0x7F0B are served, bit 7 is ignored in a served value (0x808B,
 0x0083), and a write with EN = 1 gives LOCKED whatever its value. Each was
 seen failing on a mutant of ECO 2's RTL instead. The shell's mutant check
-killed all eight new mutants with its ring bench, and the same mutants on
-the top-level bench gave these first errors in the ring run:
+killed all eight new mutants with its ring bench, and the same mutants gave
+these first errors in the top-level bench:
 
 .. list-table::
    :header-rows: 1
@@ -180,36 +188,47 @@ the top-level bench gave these first errors in the ring run:
 Runs
 ----
 
+These ran on the copy that ``make eco-src ECO_NAME=eco2`` makes with the
+three patches of ECO 2, unless noted.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``tb/run_bench.sh`` in the ECO's copy (Verilator)
-     - 12 of 12 BENCH PASS
+   * - ``tb/run_bench.sh`` (Verilator)
+     - 12 of 12 BENCH PASS, 39.7 s
    * - The same twelve runs in the simulator, from ``tb/bench.f`` with the
        RTL and ``tb/cells``
-     - 12 of 12 BENCH PASS, 27.7 s. The Verilator options of the random-start
-       run were left off, so that run starts from the simulator's own state
-   * - ``make eco-unit-test ECO_NAME=eco2``
+     - 12 of 12 BENCH PASS. The Verilator options of the random-start run
+       were left off, so that run starts from the simulator's own state
+   * - ``make eco-unit-test ECO_NAME=eco2``, before the third patch
      - passed (part, engine, shell, covariance and partition control benches)
-   * - ``run_tests.py mutants`` in the ECO's copy
+   * - ``run_tests.py mutants``, before the third patch
      - 36 mutants, the eight new ones killed, 2 unexpected outcomes (below)
+   * - ``signoff run signoff/cle_top_eco2.toml --only lock,design,bench``
+     - design 14 of 14, bench 19 of 19, lock not applicable. Note: "the
+       runs took 43 s in all; over 40 s makes gatesim and mutants slow"
+   * - ``signoff run signoff/cle_top.toml --only lock,design,bench``, on
+       Release 2.1's sources for comparison
+     - bench 19 of 19. Note: "the runs took 57 s in all"
+   * - ``signoff run signoff/cle_top_eco2.toml --only mutants,coverage``
+     - coverage 3 of 3. Mutants 28 of 30 over all modules and 20 of 20 in
+       control logic. The survivors are 7 (``rtl/cle_covariance.v:171``)
+       and 16 (``rtl/cle_reset_sync.v:12``), the two that ``tb/README.rst``
+       already explains. The draw put no mutant in the range check, its
+       status or VERSION
 
-The checks lengthen the ring run from 99.38 us to 105.13 us of simulated
-time and the resets run from 112.05 us to 115.80 us. On this machine the
-twelve Verilator runs of Release 2.1's own bench took 38.8 to 40.0 s in
-three passes, against the 27.6 s that ``tb/README.rst`` gives, and those of
-ECO 2 took 40.8 s in the same minutes (39.3 to 45.0 s under heavier load).
-The 40-second budget could therefore not be shown met on this machine, for
-Release 2.1's bench either.
+The checks lengthen the ring run from 99.38 us to 106.14 us of simulated
+time and the resets run from 112.05 us to 115.80 us, about 2% of the
+twelve runs. The 40-second budget is not met on this machine by Release
+2.1's bench either: its twelve runs took 38.8 to 40.0 s in three passes of
+``tb/run_bench.sh``, against the 27.6 s that ``tb/README.rst`` gives, and
+57 s in sign-off's run, against 43 s for ECO 2's bench minutes later.
 
 Not run, and open
 -----------------
 
-* Sign-off's ECO configuration for the top was not on the main branch when
-  this was run, so the sign-off bench, mutant and coverage checks of ECO 2
-  were not run.
 * The shell's mutant check has two unexpected outcomes. The mutant "ring
   PLL_MULT written while enabled" named text that the RTL patch changed. The
   bench patch now names the new text, and that mutant alone was then killed
@@ -217,6 +236,10 @@ Not run, and open
   only" names text that ``rtl/cle_clock_reset.v`` no longer holds on
   Release 2.1 either, so the mutant check fails there as well. It is outside
   this ECO and left as it is.
+* The lock at 11.5 after a refused write is checked by the read-back of
+  PLL_MULT only, since the bench can time clk_core at the ports only while
+  it is slower than s_axis_aclk.
+* Sign-off's mutant draw was run with its default seed only.
 * From reading the RTL, not from a run: a PLL_CTRL or PLL_MULT write whose
   data word reaches the node while its copy of the core reset is still low
   (during core_rst_n and two ring_clk cycles after) gets DONE but does not

@@ -1,13 +1,13 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-26 08:30:05.450910112 +0000
-+++ b/tb/README.rst	2026-12-26 08:37:35.905163651 +0000
++++ b/tb/README.rst	2026-12-26 09:05:25.064862941 +0000
 @@ -128,6 +128,9 @@
  The wall times are from one pass of ``tb/run_bench.sh`` on the build machine,
  where all runs took 27.6 s together. Under load from other jobs the same pass
  took up to 33.7 s.
-+The PLL_MULT checks of `PLL_MULT range`_ add 5.75 us of simulated time to
-+the ring run (105.1 us in all) and 3.75 us to the resets run (115.8 us), so
-+about 6% and 3% to their wall times.
++The PLL_MULT checks of `PLL_MULT range`_ add 6.76 us of simulated time to
++the ring run (106.1 us in all) and 3.75 us to the resets run (115.8 us), so
++about 7% and 3% to their wall times.
  
  .. list-table::
     :header-rows: 1
@@ -31,7 +31,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - 2.3 s
     * - ``+test=sweep_axis +seed=7``
       - 64 s_axis resets over every clk_core phase and 0 to 3 cycles after the
-@@ -223,6 +228,67 @@
+@@ -223,6 +228,71 @@
  The tests check each frame's STATUS, STATUS and PLL_STATUS where the
  specification gives an outcome, and the register values after each reset.
  
@@ -41,10 +41,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +The interface specification, Register ring, Multiplier range, gives the
 +checks below. Each write is followed by a read of PLL_MULT, and the value it
 +must hold is chosen to differ from the one before, so that a refused write
-+and a served one read back differently. The bench measures clk_core at the
-+PLL model's output, which counts its CLKOUT edges. It averages the period
-+over about 100 cycles and allows 0.05% against ref_clk divided by the
-+multiplier that PLL_MULT must hold.
++and a served one read back differently.
++
++At a multiplier of 3.0 clk_core is slower than s_axis_aclk, so the bench
++measures it at the ports. It offers 400 beats of an occasion with tvalid
++held high, times beats 64 to 320 as the core takes them from the full
++ingress FIFO, one a clk_core cycle while the first bank fills, and allows
++1% against ref_clk divided by the multiplier. An s_axis reset then aborts
++the occasion, and STATUS must read ABORTED.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -71,15 +75,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - 0x0000 in the first ring cycle after ring_rst_n alone, EN = 0
 +     - ERROR, PLL_MULT stays 0x0003
 +   * - ``ring``
-+     - 0xFF02 (2 + 255/256), then EN = 1
-+     - ERROR and 0x0003, then clk_core 2.71267 ns (3.0) and a core read with DONE
++     - 0xFF02 (2 + 255/256) and 0x400C, then EN = 1
++     - ERROR and 0x0003 each, then a core read with DONE and a beat every
++       2.7127 ns (clk_core at 3.0)
 +   * - ``ring``
 +     - 0x810B and 0x0005 with EN = 1
 +     - LOCKED both, PLL_MULT stays 0x0003 (LOCKED wins over ERROR)
 +   * - ``ring``
-+     - EN = 0, 0x810B, 0x800B, 0x810B, then EN = 1
-+     - ERROR, DONE, ERROR with the value read after each, then clk_core
-+       0.70765 ns (11.5)
++     - EN = 0, then 0x810B, 0x800B and 0x810B
++     - ERROR, DONE and ERROR, with the value read after each
 +   * - ``ring``
 +     - 0x000C (12.0) with EN = 1
 +     - LOCKED, PLL_MULT stays 0x800B
@@ -99,64 +103,52 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Record count
  ------------
  
-diff -ruN a/tb/cle_pll_model.sv b/tb/cle_pll_model.sv
---- a/tb/cle_pll_model.sv	2026-12-26 08:30:05.451409478 +0000
-+++ b/tb/cle_pll_model.sv	2026-12-26 08:30:07.958859689 +0000
-@@ -54,6 +54,12 @@
-     end
-   end
- 
-+  // Count the output edges, so that the bench can measure the period
-+  always @(posedge CLKOUT) begin
-+    cle_pll_pkg::clkout_rises = cle_pll_pkg::clkout_rises + 1;
-+    cle_pll_pkg::clkout_last_rise = $realtime;
-+  end
-+
-   // Check the enable and clear the lock when it falls
-   always @(negedge EN) begin
-     if ($realtime > 0.0 && LOCK && !cle_pll_pkg::disable_expected) begin
-diff -ruN a/tb/cle_pll_pkg.sv b/tb/cle_pll_pkg.sv
---- a/tb/cle_pll_pkg.sv	2026-12-26 08:30:05.451439214 +0000
-+++ b/tb/cle_pll_pkg.sv	2026-12-26 08:30:07.958698376 +0000
-@@ -14,4 +14,8 @@
-   // EN may fall while locked
-   bit disable_expected = 1'b0;
- 
-+  // CLKOUT rising edges so far, and the time of the latest
-+  longint  clkout_rises = 0;
-+  realtime clkout_last_rise = 0.0;
-+
- endpackage
 diff -ruN a/tb/cle_tb.sv b/tb/cle_tb.sv
 --- a/tb/cle_tb.sv	2026-12-26 08:30:05.451504847 +0000
-+++ b/tb/cle_tb.sv	2026-12-26 08:36:37.224909004 +0000
-@@ -987,6 +987,37 @@
++++ b/tb/cle_tb.sv	2026-12-26 09:04:08.394734492 +0000
+@@ -987,6 +987,53 @@
        wait_core_up();
      endtask
  
-+    // Measure clk_core at the PLL model's output over about 100 cycles
++    // Measure clk_core by the rate at which the core takes beats from the ingress FIFO
++    // Below about 5.0 clk_core is slower than s_axis_aclk, so with tvalid held high the FIFO stays full
++    // and the dispatcher takes one beat a clk_core cycle while it fills the first bank. The occasion
++    // is then aborted by an s_axis reset, well before the bank is full.
 +    task automatic check_core_period(input logic [15:0] mult, input string what);
 +      real     expected;
 +      real     period;
-+      longint  rises;
++      longint  first;
 +      realtime start;
++      realtime deadline;
 +      expected = REF_NS / (real'(mult[6:0]) + real'(mult[15:8]) / 256.0);
-+      rises = cle_pll_pkg::clkout_rises;
-+      start = cle_pll_pkg::clkout_last_rise;
-+      #(100.0 * expected);
-+      rises = cle_pll_pkg::clkout_rises - rises;
-+      if (rises < 90) begin
-+        fail($sformatf("clk_core %s: %0d cycles in %0.1f ns, expected 100 of %0.4f ns", what, rises,
-+                       100.0 * expected, expected));
-+        return;
++      first = s_accepted;
++      src_queue.push_back({3'b001, 32'(rng_test.next()), 32'(rng_test.next()), 32'(rng_test.next()),
++                           32'(rng_test.next())});
++      for (int i = 1; i < 400; i++)
++        src_queue.push_back({3'b000, 32'(rng_test.next()), 32'(rng_test.next()), 32'(rng_test.next()),
++                             32'(rng_test.next())});
++      deadline = $realtime + 400.0 * expected + 2000.0;
++      while (s_accepted < first + 64 && $realtime < deadline)
++        @(posedge s_axis_aclk);
++      start = $realtime;
++      while (s_accepted < first + 320 && $realtime < deadline)
++        @(posedge s_axis_aclk);
++      if (s_accepted < first + 320) begin
++        fail($sformatf("clk_core %s: %0d beats taken by %0.1f ns", what, s_accepted - first, $realtime));
++      end else begin
++        period = ($realtime - start) / 256.0;
++        if (period < 0.99 * expected || period > 1.01 * expected)
++          fail($sformatf("clk_core %s: %0.4f ns a beat from a full FIFO, expected %0.4f ns for PLL_MULT %04h",
++                         what, period, expected, mult));
++        else
++          note($sformatf("clk_core %s: %0.4f ns a beat over 256 beats, PLL_MULT %04h", what, period, mult));
 +      end
-+      period = (cle_pll_pkg::clkout_last_rise - start) / real'(rises);
-+      if (period < 0.9995 * expected || period > 1.0005 * expected)
-+        fail($sformatf("clk_core %s: period %0.5f ns, expected %0.5f ns for PLL_MULT %04h", what, period,
-+                       expected, mult));
-+      else
-+        note($sformatf("clk_core %s: period %0.5f ns over %0d cycles, PLL_MULT %04h", what, period, rises,
-+                       mult));
++
++      // Abort the occasion
++      src_queue.delete();
++      s_reset(PORT_RESET_CYCLES);
++      poll_status(4'b0101, 4'b0100, 5.0, "after the occasion that measured clk_core");
++      reg_write(REG_CLEAR, 16'h0000);
 +    endtask
 +
 +    // Write PLL_MULT and read back what it must hold then
@@ -168,7 +160,7 @@ diff -ruN a/tb/cle_tb.sv b/tb/cle_tb.sv
      task automatic wait_core_up();
        logic [15:0] value;
        realtime     deadline;
-@@ -1032,8 +1063,8 @@
+@@ -1032,8 +1079,8 @@
      task automatic read_version();
        reg_read(REG_VERSION, version_value);
        lanes = int'(version_value[3:0]);
@@ -179,7 +171,7 @@ diff -ruN a/tb/cle_tb.sv b/tb/cle_tb.sv
          lanes = 2;
        end
        note($sformatf("VERSION = %04h, LANES = %0d", version_value, lanes));
-@@ -1441,18 +1472,62 @@
+@@ -1441,18 +1488,62 @@
        end
  
        // PLL registers while disabled
@@ -224,20 +216,20 @@ diff -ruN a/tb/cle_tb.sv b/tb/cle_tb.sv
 +        note("PLL_MULT = 0000 in the first ring cycle after ring_rst_n: STATUS ERROR");
 +      reg_check(REG_PLL_MULT, 16'h0003);
 +
-+      // The PLL locks at the value held before a refused write
-+      note("ring: PLL_MULT = FF02 refused, EN = 1 locks at 3.0");
++      // The PLL locks at the value held before refused writes
++      note("ring: PLL_MULT = FF02 and 400C refused, EN = 1 locks at 3.0");
 +      mult_write(16'hFF02, ST_ERROR, 16'h0003);
-       pll_enable();
-+      check_core_period(16'h0003, "after a refused write of FF02");
++      mult_write(16'h400C, ST_ERROR, 16'h0003);
++      pll_enable();
 +      reg_check(REG_CTRL, 16'h0000);
++      check_core_period(16'h0003, "after refused writes of FF02 and 400C");
 +      mult_write(16'h810B, ST_LOCKED, 16'h0003);
 +      mult_write(16'h0005, ST_LOCKED, 16'h0003);
 +      pll_disable();
 +      mult_write(16'h810B, ST_ERROR, 16'h0003);
 +      mult_write(16'h800B, ST_DONE, PLL_MULT_RESET);
 +      mult_write(16'h810B, ST_ERROR, PLL_MULT_RESET);
-+      pll_enable();
-+      check_core_period(PLL_MULT_RESET, "after a refused write of 810B");
+       pll_enable();
        read_version();
 +      reg_check(REG_VERSION, 16'h0302);
        check_records("after power-up");
@@ -247,7 +239,7 @@ diff -ruN a/tb/cle_tb.sv b/tb/cle_tb.sv
        note("ring: status codes LOCKED and ERROR, reserved bits");
        reg_write(REG_PLL_MULT, 16'h000C, ST_LOCKED);
        reg_check(REG_PLL_MULT, PLL_MULT_RESET);
-@@ -1984,8 +2059,29 @@
+@@ -1984,8 +2075,29 @@
          @(negedge ring_clk);
        records_check_first(id, RING_PHASE + real'(ring_release_edge - 2) * RING_NS, ST_DONE, "after ring_rst_n");
  
@@ -279,7 +271,7 @@ diff -ruN a/tb/cle_tb.sv b/tb/cle_tb.sv
        send_occasion(c, 0);
        wait_accepted(s_accepted + 150, 20.0, "occasion before the resets");
        @(negedge s_axis_aclk);
-@@ -1997,8 +2093,23 @@
+@@ -1997,8 +2109,23 @@
          end
          s_reset(PORT_RESET_CYCLES);
          m_reset(PORT_RESET_CYCLES);
