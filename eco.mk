@@ -150,14 +150,10 @@ $(ECO_RESULTS)/6_final.gds: $(call content,$(ECO_RESULTS)/5_route.odb flow/final
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Design description of the patched copy, for the ECO's sign-off
-# The PLL's bench model is named by the sign-off configuration's macro entry,
-# which points at the copy.
-ECO_CONFIG_FILES := tb/cle_pll_model.sv
 eco-design: $(ECO_BUILD)/cle_top.json
 
 $(ECO_BUILD)/cle_top.json: $(call content,designs/cle_top.json $(ECO_SRC)/.patched scripts/eco_design.py)
-	$(PYTHON) scripts/eco_design.py --design designs/cle_top.json --copy $(BUILD)/$(ECO_NAME)/src --patched $(ECO_PATCHED_FILES) \
-	  --elsewhere $(ECO_CONFIG_FILES) --out $@
+	$(PYTHON) scripts/eco_design.py --design designs/cle_top.json --copy $(BUILD)/$(ECO_NAME)/src --patched $(ECO_PATCHED_FILES) --out $@
 
 # Equivalence of the ECO's routed netlist with the patched RTL
 EQ_ECO_DB ?= $(call last_database,$(ECO_RESULTS))

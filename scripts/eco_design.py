@@ -10,8 +10,6 @@ def main():
     parser.add_argument("--design", required=True, help="the released design description")
     parser.add_argument("--copy", required=True, help="the patched copy, relative to the project's root")
     parser.add_argument("--patched", nargs="*", default=[], help="files that the patches change")
-    parser.add_argument("--elsewhere", nargs="*", default=[],
-                        help="patched files that the sign-off configuration names itself")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -38,7 +36,7 @@ def main():
             design["bench"]["plusargs"] = [line.strip() for line in handle if line.strip()]
         moved.append("tb/runs.txt")
         print(f"eco_design: {len(design['bench']['plusargs'])} bench runs taken from {args.copy}/tb/runs.txt")
-    missing = patched - set(moved) - set(args.elsewhere)
+    missing = patched - set(moved)
     for path in sorted(missing):
         if path.endswith((".v", ".sv")) and path.split("/")[0] in ("rtl", "tb"):
             raise SystemExit(f"eco_design: {path} is patched but not in the design's file lists")

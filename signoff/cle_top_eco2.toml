@@ -25,7 +25,7 @@ name = "fakeram7_256x256"
 name = "cle_pll"
 lef = "views/cle_pll.lef"
 lib = { slow = "views/cle_pll_ss.lib", typical = "views/cle_pll_tt.lib", fast = "views/cle_pll_ff.lib" }
-model = ["build/eco2/src/tb/cle_pll_model.sv"]
+model = ["tb/cle_pll_model.sv"]
 
 [[macro]]
 name = "cle_part"
