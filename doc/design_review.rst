@@ -319,3 +319,14 @@ development build.
        ECO's results, ECO_NAME=eco2) and count only free spares against
        the minimum in the read-back
      - open
+   * - E4
+     - A write to PLL_CTRL or PLL_MULT whose data word arrives while the
+       node's copy of core_rst_n is low (during core_rst_n and two ring_clk
+       cycles after it) is not applied, yet gets DONE for an in-range value.
+       The specification gave no outcome for it. Found by reading the RTL
+       while writing the bench patch, not simulated
+     - low
+     - The Interface specification (Register ring, Registers) now states
+       it. The behaviour is Release 2.1's and stays, because ECO 2 is
+       metal-only and software has no reason to write these registers then
+     - open: no bench test writes in that window

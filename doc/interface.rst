@@ -406,7 +406,10 @@ Registers
        of comb sample 2w, bits 15:8 that of 2w+1
 
 Registers marked with core_rst_n are in the ring_clk domain and are reset only
-by core_rst_n. The others are in clk_core and are reset by the core reset.
+by core_rst_n. While core_rst_n holds them, and for the two ring_clk cycles
+of the node's reset synchronizer after it is released, a write to PLL_CTRL
+or PLL_MULT is not applied, although its status follows the register's own
+rules (DONE, ERROR or LOCKED). Software must not write them then. The others are in clk_core and are reset by the core reset.
 Other addresses, reads of CLEAR and STORE and writes to R registers give
 ERROR. Reserved bits read 0 and are ignored on writes.
 
