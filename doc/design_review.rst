@@ -11,7 +11,7 @@ pass. A reading of the spare-cell plan of Release 2.1 (Spare cells, Plan)
 added P1 to P6, worked on the spare stage's trial output on Release 2.0's
 global placement. A reading of ECO 2's plan (ECO 2: PLL_MULT
 range check, Plan) added E1 to E3, worked on the ECO's routed result in the
-development build.
+development build, and the reading of the RTL for the bench patch added E4.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,10 @@ development build.
        leaves 0x800B, and the boundary cases 0x0003 and 0x800B (DONE),
        0xFF02 and 0x810B (ERROR), 0x808B (DONE, bit 7 ignored) and an
        out-of-range write with EN = 1 (LOCKED)
-     - open
+     - The bench patch's ring and resets runs: with the bench patch alone on
+       Release 2.1's RTL they fail (31 and 5 errors), with ECO 2's RTL all
+       12 runs pass (ECO 2 multiplier range), and sign-off's gate
+       simulation runs them on the ECO's routed netlist
    * - E2
      - The plan's timing section has the STATUS bit 2 path start at ring
        node flops with over 8 ns of slack. The AOI22 that drives it takes
@@ -318,7 +321,9 @@ development build.
      - Hand over the ECO's top (``make handoff HANDOFF_TOP`` set to the
        ECO's results, ECO_NAME=eco2) and count only free spares against
        the minimum in the read-back
-     - open
+     - ``make handoff`` on the ECO's top lists 18 used, 1,532 free and 268
+       tie cells at the top. The read-back fails with four mismatches on a
+       copy of the list that marks spare_11_nor3x1_0 free
    * - E4
      - A write to PLL_CTRL or PLL_MULT whose data word arrives while the
        node's copy of core_rst_n is low (during core_rst_n and two ring_clk
