@@ -160,10 +160,12 @@ EQ_ECO_DB ?= $(call last_database,$(ECO_RESULTS))
 EQ_ECO_NETLIST ?= $(EQ_BUILD)/cle_top_$(ECO_NAME)/cle_top.layout.v
 
 .PHONY: equiv-eco
-equiv-eco: $(EQ_ECO_NETLIST)
+# The patched copy's synthesis is built first, because its stages guide the
+# proof; without them the proof of the top ran past ten minutes in CI.
+equiv-eco: $(EQ_ECO_NETLIST) $(ECO_SYNTH_DIR)/cle_top.v
 	$(call eq_prove,$(EQ_BUILD)/cle_top_$(ECO_NAME),cle_top,$(EQ_ECO_NETLIST),\
 	  $(call corner_libs,SS) $(SRAM_LIBS),--blackbox cle_part --blackbox cle_pll -I $(ECO_SRC)/rtl,\
-	  $(ECO_RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(wildcard $(ECO_SYNTH_DIR)/stages))
+	  $(ECO_RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(ECO_SYNTH_DIR)/stages)
 
 $(EQ_ECO_NETLIST): $(call content,$(EQ_ECO_DB) scripts/write_netlist.tcl)
 	mkdir -p $(@D)
