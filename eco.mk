@@ -206,12 +206,26 @@ eco-unit-test: $(ECO_SRC)/.patched
 
 # Picture of the ECO's top with its own gates and flops marked
 # The plan's new flops keep their RTL names, so an ECO lists them in ECO_MARKED.
-ECO_MARKED ?= $(ECO_NAME)_*
+# A metal-only ECO marks the spare cells that it connects.
+ECO_MARKED ?= $(if $(ECO_CONNECTIONS),$(sort $(shell awk -F'\t' '/^spare_/ {print $$1}' $(ECO_CONNECTIONS))),$(ECO_NAME)_*)
 
 runs/cle_top_$(ECO_NAME)_route.png: $(call content,$(FLOW_BUILD)/cle_top_$(ECO_NAME)_route.png)
 	magick $(FLOW_BUILD)/cle_top_$(ECO_NAME)_route.png -resize 640x640 -colors 32 -strip $@
 
 $(FLOW_BUILD)/cle_top_$(ECO_NAME)_route.png: $(call content,$(ECO_RESULTS)/6_final.gds flow/picture.tcl)
 	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=3600 PICTURE_HIGHLIGHT="$(ECO_MARKED)" \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
+
+# A window round the changed cells, for a metal-only ECO (ECO 2: cluster 11
+# and the ring node's load enable)
+ECO_PICTURE_AREA ?= 380 60 420 100
+
+runs/cle_top_$(ECO_NAME)_detail.png: $(call content,$(FLOW_BUILD)/cle_top_$(ECO_NAME)_detail.png)
+	magick $(FLOW_BUILD)/cle_top_$(ECO_NAME)_detail.png -resize 640x640 -colors 32 -strip $@
+
+$(FLOW_BUILD)/cle_top_$(ECO_NAME)_detail.png: $(call content,$(ECO_RESULTS)/6_final.gds flow/picture.tcl)
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_HIGHLIGHT="$(ECO_MARKED)" \
+	PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl

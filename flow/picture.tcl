@@ -12,6 +12,7 @@ read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins, without the supply wires
 # PICTURE_HIGHLIGHT names cells to mark, and then the signal wires are left out too.
+# PICTURE_AREA (x1 y1 x2 y2 in um) draws that window instead of the whole die.
 gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -24,6 +25,10 @@ gui::show {
     }
   }
   gui::fit
-  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  } else {
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  }
 } false
 exit
