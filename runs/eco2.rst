@@ -256,6 +256,145 @@ Targets
 If the change could not be built from the spares in reach, the plan would
 say what is missing. One cluster holds it, so nothing is missing.
 
+Results
+-------
+
+The figures below come from the development build of the sign-off
+configuration's commit (``make eco``, ``make eco-xor``, ``make equiv-eco``,
+``make signoff-eco``) and from CI on a clean clone. Release 2.2's own run
+is in `Release 2.2 <release-2.2.rst>`_.
+
+The stage
+~~~~~~~~~
+
+``make eco-metal`` found the released DEF equal to the checksum and the
+start database equal to the DEF, made the 69 connections, used 18 spare
+cells of cluster 11, added 18 nets, removed ``_050528_`` and routed the 43
+touched nets again. The router's first pass left two M2 spacing markers,
+which its second pass cleared.
+
+.. code-block:: text
+
+   eco: 69 connections to make
+   eco: 18 spare cells used, 18 nets added
+   eco: net _050528_ has no pin left and is removed
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: the router left no marker
+   eco: every cell kept its master, place and orientation
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Result
+   * - Spare cells used
+     - 18 of cluster 11 (16.6 um from the load enable)
+     - 18 of cluster 11
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0 (sign-off's frozen check, and the stage's own)
+   * - Nets rerouted
+     - 43, at most 60
+     - 44 in sign-off's count (the 43 and the removed ``_050528_``); no
+       other net's wiring differs between the two DEFs
+   * - Wire of the touched nets
+     -
+     - 1,204.5 um before, 1,691.4 um after (+486.9 um): M2 +49.0, M3
+       +93.9, M4 +102.8, M5 +66.8, M6 +65.6, M7 +108.8 um
+   * - Router markers, antenna violations
+     - 0
+     - 0 and 0
+   * - Stage time
+     -
+     - 13 s in CI (6 threads), about a minute in the development build
+
+Masks
+~~~~~
+
+``make eco-xor`` compared all 48 layers of the two GDS files in 527 s
+(peak 1.65 GB). 12 layers differ, all of them metal and via masks, and
+every layer below M1, M1 itself, M8 and M9 show no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Differing polygons
+     - Area (um2)
+   * - V1
+     - 139
+     - 0.05
+   * - M2
+     - 230
+     - 1.53
+   * - V2
+     - 325
+     - 0.11
+   * - M3
+     - 254
+     - 7.44
+   * - V3
+     - 221
+     - 0.10
+   * - M4
+     - 184
+     - 4.85
+   * - V4
+     - 160
+     - 0.09
+   * - M5
+     - 135
+     - 19.58
+   * - V5
+     - 123
+     - 0.09
+   * - M6
+     - 95
+     - 4.18
+   * - V6
+     - 65
+     - 0.07
+   * - M7
+     - 30
+     - 15.68
+
+The plan expected V1 to M4, and perhaps V4 and M5. It had missed that
+the ring_in_data nets already ran on M6 and M7 in Release 2.1 (356.5 um of
+the touched nets' 1,204.5 um), so routing them again changed V5, M6, V6 and
+M7 too. No supply or base mask changed.
+
+Equivalence and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-eco`` proved the ECO's routed netlist equal to the patched
+RTL (EQUIVALENT, registers free, with scan_en held at 0). Sign-off's equiv
+check compares it with the patched RTL's synthesis and its rtl check with
+the patched RTL, and both passed. The checker proves outputs and register
+inputs: the 18 used spare gates lie in the cones of the 17 changed register
+inputs, so they are proved with them. The free spare gates drive nothing
+and lie in no compared cone, so the checker never looks at them, and the
+spare flops show only as registers without a partner.
+
+A whole development run of ``signoff/cle_top_eco2.toml`` passed 30 checks
+and failed only the record, which it had not yet been given. Timing is
+Release 2.1's: setup +27.5 ps at SS and hold +10.6 ps at FF (Release 2.1
++27.6 and +10.6). The multiplier flops have 4.1 ns of setup slack in
+ring_clk at SS, the status flop 4.3 ns.
+
+CI
+~~
+
+CI on a clean clone of commit e3bbd70 passed 20 of 20 steps in 1,823 s,
+with the patched bench on the patched RTL (``function-eco``, 56 s), the
+patched unit benches (``eco-unit-test``), the metal stage (13 s) and the
+equivalence of its netlist (35 s). The run shared the machine with a whole
+sign-off run of the ECO at 8 jobs. An earlier CI run, on commit 7ba94d9,
+failed equivalence after 806 s with no answer, because the patched copy's
+synthesis was not built first to guide the proof; ``make equiv-eco`` now
+builds it.
+
 Metal-only procedure
 --------------------
 
