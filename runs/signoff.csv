@@ -50,3 +50,20 @@ cle_top_eco1,setup_slack_ns,0.02561
 cle_top_eco1,synth_cells,61413
 cle_top_eco1,timed_endpoints,64617
 cle_top_eco1,wire_length_um,815067
+cle_top_eco2,bench_halflag_db_x100,-383
+cle_top_eco2,bench_symbol_cycles,39177
+cle_top_eco2,bench_workload_end_ns,232888
+cle_top_eco2,bench_workload_start_ns,198644
+cle_top_eco2,cell_area_um2,11437.6
+cle_top_eco2,core_area_um2,216511
+cle_top_eco2,die_area_um2,216678
+cle_top_eco2,excepted_endpoints,948
+cle_top_eco2,exceptions,28
+cle_top_eco2,hold_slack_ns,0.010632
+cle_top_eco2,max_delays_ns,10.7076
+cle_top_eco2,period_ns,8.138
+cle_top_eco2,power_mw,260.041
+cle_top_eco2,setup_slack_ns,0.027549
+cle_top_eco2,synth_cells,47485
+cle_top_eco2,timed_endpoints,64954
+cle_top_eco2,wire_length_um,764807
