@@ -173,7 +173,7 @@ $(EQ_ECO_NETLIST): $(call content,$(EQ_ECO_DB) scripts/write_netlist.tcl)
 
 # Sign-off of the ECO's top, into sign-off's own folder for it
 .PHONY: signoff-eco function-eco
-signoff-eco: $(ECO_BUILD)/cle_top.json
+signoff-eco: $(ECO_BUILD)/cle_top.json $(ECO_SYNTH_DIR)/cle_top.v
 	mkdir -p $(BUILD)/checks
 	$(call signoff_level,cle_top_$(ECO_NAME))
 

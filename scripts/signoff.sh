@@ -30,7 +30,7 @@ eco=${SIGNOFF_ECO:-eco2}
 for target in gds-part views-part gds-top power-sources; do
   step "$target"
 done
-for target in eco eco-design; do
+for target in eco synth-eco eco-design; do
   step "$target" ECO_NAME="$eco"
 done
 if [ "$failed" -gt 0 ]; then
