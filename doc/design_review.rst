@@ -334,4 +334,10 @@ development build, and the reading of the RTL for the bench patch added E4.
      - The Interface specification (Register ring, Registers) now states
        it. The behaviour is Release 2.1's and stays, because ECO 2 is
        metal-only and software has no reason to write these registers then
-     - open: no bench test writes in that window
+     - In the shell's ring bench of ECO 2's fourth bench patch, writes of
+       PLL_MULT (0x400A, 0x810B) and PLL_CTRL.EN = 1 while core_rst_n is
+       low and on the first and second ring_clk edges after its release get
+       DONE, ERROR and DONE, leave 0x800B and 0, and never move the PLL's
+       inputs. The same writes on the third edge take effect. Eight mutants
+       of the window pass the bench before that patch and are killed by it
+       (ECO 2 multiplier range)

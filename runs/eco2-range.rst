@@ -185,6 +185,152 @@ these first errors in the top-level bench:
      - ``VERSION = 0202, expected 0301 or 0302``
      - fails
 
+Reset window of the PLL registers
+---------------------------------
+
+PLL_CTRL and PLL_MULT are reset by core_rst_n alone, through the ring
+node's own two-flop reset synchronizer on ring_clk. The interface
+specification, Register ring, Registers, states that a write to either of
+them is not applied while core_rst_n is low or in the two ring_clk cycles of
+that synchronizer after the release, and that its status still follows the
+register's own rules. Before the fourth patch no bench wrote in that window
+(Design review, E4).
+
+The fourth patch (``eco/eco2/4-reset-window-bench.patch``) adds the test at
+the end of the shell's ring bench. Edges are counted from the release. Edge
+0 is the first ring_clk edge after core_rst_n rises, and edges 0 and 1 lie in
+the window. Each write in the window gets a core_rst_n pulse of its own, 45
+to 65 ns long, which is released mid-cycle before the edge that must take
+the data word. The bench then checks that the data word was taken on that
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data word taken
+     - Write
+     - Check
+   * - While core_rst_n is low, on edge 0 and on edge 1
+     - PLL_MULT = 0x400A (10.25)
+     - DONE, then PLL_MULT reads 0x800B
+   * - While core_rst_n is low, on edge 0 and on edge 1
+     - PLL_MULT = 0x810B (just above 11.5)
+     - ERROR, then PLL_MULT reads 0x800B
+   * - While core_rst_n is low, on edge 0 and on edge 1
+     - PLL_CTRL = 0x0001
+     - DONE, then PLL_CTRL reads 0
+   * - On edge 2
+     - PLL_MULT = 0x400A
+     - DONE, then PLL_MULT reads 0x400A
+   * - On edge 2
+     - PLL_CTRL = 0x0001
+     - DONE, then PLL_CTRL reads 1 and PLL_STATUS reaches LOCK and CORE_UP
+
+A write applied while the reset still acts is undone by the reset on the
+next edge, so a later read cannot show it. The bench therefore also samples
+the node's EN and multiplier outputs on every falling ring_clk edge, from
+four cycles after core_rst_n falls until the read-backs, and fails if they
+leave EN = 0 and 0x800B. The writes of the last two rows show that the test
+cannot pass on a node that never applies a write. The RTL agrees with the
+specification, and the ring bench passes at seeds 1 and 2.
+
+Each new check was seen failing on a mutant of the shell RTL, and each of
+the eight mutants below passes the ring bench of the first three patches.
+The placement check was seen failing on a copy of the bench that releases
+core_rst_n one edge late (``data word taken on release edge -1``). These are
+the first errors at seed 1 with the fourth patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First errors
+   * - PLL_MULT write served over the PLL register reset (cle_ring_node)
+     - ``PLL inputs moved to EN 0, multiplier 400a while the PLL register
+       reset held them`` (while core_rst_n is low), ``read 0002 = 400a,
+       expected 800b`` (edge 1)
+   * - PLL_CTRL write served over the PLL register reset (cle_ring_node)
+     - ``PLL inputs moved to EN 1, multiplier 800b ...``, ``read 0001 =
+       0001, expected 0000`` (edge 1)
+   * - PLL register reset without its synchronizer (cle_clock_reset)
+     - ``read 0002 = 400a, expected 800b`` and ``read 0001 = 0001,
+       expected 0000`` from edge 0 on
+   * - PLL register reset released a cycle early (one flop)
+     - The same, from edge 1 on
+   * - PLL register reset released a cycle late (three flops)
+     - ``read 0002 = 800b, expected 400a``, ``read 0001 = 0000, expected
+       0001`` (edge 2), ``PLL_STATUS = 0000, LOCK and CORE_UP not seen``
+   * - PLL register reset lasting three ring cycles of core_rst_n
+     - ``PLL inputs moved to EN 0, multiplier 400a ...``, then ``read 0002
+       = 400a, expected 800b`` and ``read 0001 = 0001, expected 0000``
+       while core_rst_n is low
+   * - PLL registers answer DOWN in their reset (cle_ring_node)
+     - ``write 0002 = 400a: STATUS DOWN, expected DONE``, ``write 0001 =
+       0001 on release edge 0: STATUS DOWN, expected DONE``
+   * - PLL_MULT range unchecked in its reset (cle_ring_node)
+     - ``write 0002 = 810b on release edge 0: STATUS DONE, expected ERROR``
+
+The fourth patch also mends the shell's mutant list. The mutant "AXI view of
+the core reset released late only" named ``assign s_core_up = s_core_sync_n
+& core_arst_n;``, which ``rtl/cle_clock_reset.v`` no longer holds, because
+the s_axis side now takes the core reset through its synchronizer alone (to
+avoid a port-to-port path to s_axis_tready). The m_axis side still stops at
+once, so the mutant now drops that stop (``assign m_core_up =
+m_core_sync_n;``), and the egress bench kills it with ``beat 617 of a
+record that a reset ended``.
+
+The test adds about 4 us to the ring run's simulated time. The wall time of
+``run_tests.py ring`` is almost all the bench's build, and it stayed within
+the spread of the machine's load (a release run beside it, load average 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring run, seeds 1 and 2
+     - Patches 1 to 3
+     - Patches 1 to 4
+   * - Simulated time, each seed
+     - 44 us
+     - 48 us
+   * - Simulation wall time, each seed
+     - 0.035 to 0.036 s
+     - 0.040 to 0.044 s
+   * - ``run_tests.py ring --threads 2``, two passes each, alternating
+     - 27.0 s and 24.2 s
+     - 25.6 s and 27.6 s
+   * - Words checked for the 8-cycle delay
+     - 1,129
+     - 1,225
+   * - STATUS seen DONE, ERROR
+     - 169, 38
+     - 197, 41
+
+The shell checks ran on the patched copy that ``make eco-src ECO_NAME=eco2``
+makes, with ``--threads 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``run_tests.py`` (lint, elaborate, ingress, egress, ring, records,
+       records_race, top), patches 1 to 4
+     - all PASS, 154 s, the records_race listed miss still failing as listed
+   * - ``run_tests.py mutants``, patches 1 to 3 (``--threads 1``)
+     - 36 mutants, 1 unexpected outcome, the AXI mutant that cannot be
+       judged, 1,131 s
+   * - ``run_tests.py mutants``, patches 1 to 4
+     - 44 mutants, 0 unexpected outcomes, 39 killed and the 5 noted
+       survivors, 926 s
+   * - The nine new or changed mutants against the ring and egress benches
+       of patches 1 to 3, with the new mutant list
+     - the eight window mutants survive, the m_axis mutant is killed
+   * - ``make eco-src ECO_NAME=eco2``, then ``make eco-unit-test
+       ECO_NAME=eco2``, in a fresh clone at the fourth patch's commit with a
+       new build folder
+     - the four patches apply in order with no offset or fuzz (2.2 s), and
+       every unit bench passes (218 s)
+
 Runs
 ----
 
@@ -234,16 +380,27 @@ Not run, and open
   bench patch now names the new text, and that mutant alone was then killed
   by the ring bench. The mutant "AXI view of the core reset released late
   only" names text that ``rtl/cle_clock_reset.v`` no longer holds on
-  Release 2.1 either, so the mutant check fails there as well. It is outside
-  this ECO and left as it is.
+  Release 2.1 either, so the mutant check fails there as well. The fourth
+  patch replaces it with the same change on the m_axis side (Reset window of
+  the PLL registers), and the mutant check then has no unexpected outcome.
 * The lock at 11.5 after a refused write is checked by the read-back of
   PLL_MULT only, since the bench can time clk_core at the ports only while
   it is slower than s_axis_aclk.
 * Sign-off's mutant draw was run with its default seed only.
-* From reading the RTL, not from a run: a PLL_CTRL or PLL_MULT write whose
-  data word reaches the node while its copy of the core reset is still low
-  (during core_rst_n and two ring_clk cycles after) gets DONE but does not
-  change the register. The specification gives no outcome for such a write.
+* A PLL_CTRL or PLL_MULT write whose data word reaches the node while its
+  copy of the core reset is still low was first found by reading the RTL.
+  The interface specification now gives its outcome, and the fourth patch
+  tests it (Reset window of the PLL registers). That test releases
+  core_rst_n mid-cycle with ring_clk at 100 MHz only. A release close to a
+  ring_clk edge, where a real synchronizer can take it one edge later, was
+  not simulated.
+* A PLL_MULT write on the first ring_clk edge of a core reset, while EN is
+  still 1, was not written. By the register's own rules it gets LOCKED.
+* The top-level bench does not write in the reset window of the PLL
+  registers.
+* ``run_tests.py mutants`` counts a mutant whose bench fails to build as
+  killed, and only prints "build failed" for it. No build failed in the runs
+  above, and the log of each new mutant ends with the bench's own FAIL.
 * The top-level bench checks one core read at 3.0. The margin of the range
   across clock phases rests on the sweep above, which ran with ring_clk at
   100 MHz and the model's 300 ps window.
