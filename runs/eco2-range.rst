@@ -197,7 +197,10 @@ register's own rules. Before the fourth patch no bench wrote in that window
 (Design review, E4).
 
 The fourth patch (``eco/eco2/4-reset-window-bench.patch``) adds the test at
-the end of the shell's ring bench. Edges are counted from the release. Edge
+the end of the shell's ring bench. It landed after Release 2.2's commit
+(c649409), so the release's run of the patched unit benches had the first
+three patches only, and CI runs all four. The patch changes no RTL and
+nothing that synthesis reads. Edges are counted from the release. Edge
 0 is the first ring_clk edge after core_rst_n rises, and edges 0 and 1 lie in
 the window. Each write in the window gets a core_rst_n pulse of its own, 45
 to 65 ns long, which is released mid-cycle before the edge that must take
