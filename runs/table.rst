@@ -362,3 +362,39 @@ routing.
      - none after detailed routing
      - 0 (deck and router)
      - 216,678 um2 die, 11,438 um2 cells
+   * - `ECO 2 <eco2.rst>`_, whole run with ``--record``
+     - cle_top_eco2
+     - whole sign-off, SIGNOFF PASS, 30 checks; power 260.04 mW; 44 nets rerouted, no cell changed
+     - +27.5 ps
+     - 0
+     - +10.6 ps
+     - none after the ECO's detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
+   * - `Release 2.2 <release-2.2.rst>`_
+     - cle_part
+     - whole sign-off at the release bars, SIGNOFF PASS, 29 checks
+     - +15.0 ps
+     - 0
+     - +4.2 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 30,297 um2 die, 13,983 um2 cells
+   * - `Release 2.2 <release-2.2.rst>`_
+     - cle_top
+     - whole sign-off at the release bars, SIGNOFF PASS, 30 checks; power 260.04 mW
+     - +27.6 ps
+     - 0
+     - +10.6 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
+   * - `Release 2.2 <release-2.2.rst>`_
+     - cle_top_eco2
+     - whole sign-off at the release bars, SIGNOFF PASS, 31 checks; power 260.04 mW; 44 nets rerouted, no cell changed
+     - +27.5 ps
+     - 0
+     - +10.6 ps
+     - none after the ECO's detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
