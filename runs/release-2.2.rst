@@ -205,36 +205,71 @@ The ECO's equivalence (``make equiv-eco``) ended::
 DRC where the ECO changed wires
 -------------------------------
 
-Sign-off's DRC checks a sample of the die's windows, so it was read which
-windows of the ECO's draw hold the rerouted wires.
+Sign-off's DRC checks a sample of the die's 10 um windows, so it was read
+which windows of the ECO's draw hold the rerouted wires.
 ``scripts/drc_window_cover.py`` takes the nets whose routing differs
-between Release 2.1's routed DEF and the ECO's, maps each wire segment,
-old and new, onto the die's grid of windows, and matches them with the
-windows that the deck ran on. It fails when no checked window holds a
-changed segment, as it did on the partition's windows, which lie off the
-top's changed area::
+between Release 2.1's routed DEF and the ECO's, maps each wire segment, old
+and new, onto the die's grid of windows, and places each window that the
+deck ran on by its vias, which lie within the window grown by 1 um. A
+window whose vias fit more than one place, or that holds no via, is left
+unplaced and counted. The script fails when no checked window holds a
+changed segment, or when two windows of a draw fall on one place. It was
+seen failing on the partition's draw, which lies off the top's changed
+area.
 
-   $PYTHON_EXE scripts/drc_window_cover.py --released build/flow/cle_top/results/asap7/cle_top/base/6_final.def \
+Two more draws of the ECO's DRC ran after the release on the same build,
+each with its own output folder (``signoff run signoff/cle_top_eco2.toml
+--only drc --seed N -j 7 --out FOLDER``), in 2,668 s and 2,663 s::
+
+   $PYTHON_EXE scripts/drc_window_cover.py --windows 2183 \
+       --released build/flow/cle_top/results/asap7/cle_top/base/6_final.def \
        --changed build/flow/cle_top/results/asap7/cle_top/eco2/6_final.def \
-       --drc build/signoff/cle_top_eco2/drc --windows 2183
+       --drc build/signoff/cle_top_eco2/drc SEED101/drc SEED202/drc
 
    cover: 44 nets differ, 44 with wires, old or new
-   cover: changed wires lie within (393.95, 46.09) to (415.07, 190.47) um
-   cover: the die's 2183 windows are 59 columns by 37 rows
-   cover: 44 of 44 changed nets have a segment in a checked window
-   cover: 27 of the die's windows hold a changed segment, 18 of them were checked
+   cover: the die's 2183 windows are 59 columns by 37 rows, 9.980 by 9.946 um
+   cover: 27 of the die's windows hold a changed segment
+   cover: 24 of the 27 windows with a changed segment were checked in 3 draws; not checked (column, row): (39, 7) (39, 12) (41, 4)
    cover: PASS
 
-The 18 windows include the one that holds cluster 11 (window230 of this
-draw). The deck found no marker in a judged rule there or elsewhere. The
-other 9 windows were not checked by this draw.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows with a changed segment checked
+     - Windows not placed
+     - Markers judged
+     - Markers in rules that stock blocks break too, not judged
+   * - Release run
+     - 18 of 27, cluster 11's among them
+     - 33 of 437
+     - 0
+     - 164,029
+   * - Seed 101
+     - 21 of 27
+     - 29 of 437
+     - 0
+     - 166,499
+   * - Seed 202
+     - 21 of 27
+     - 30 of 437
+     - 0
+     - 164,945
+
+Every draw took 18 or more of the 27 windows, far more than the fifth of
+the die that it checks, which suggests that the draw favours the top's own
+routed area, but how it draws was not read. No draw found a marker in a
+judged rule. Three windows with changed wires, (39, 7), (39, 12) and (41,
+4), were in no draw.
 
 What this run did not cover
 ---------------------------
 
 - DRC ran on sign-off's sample, 437 of 2,183 windows at the top and 65 of
   324 in the partition. Of the 27 windows that hold the ECO's rerouted
-  wires, 18 were checked.
+  wires, the release's draw checked 18 and three draws together 24.
+- Windows that the cover script could not place (29 to 33 a draw) are not
+  counted as checked, so its counts are lower bounds.
 - At a release only the design's own bench counts for mutants, so the
   partition's control logic stays at 14 of 20, on the bar. Its six
   survivors are caught by the partition's control bench, which sign-off

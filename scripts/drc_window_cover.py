@@ -3,14 +3,16 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 import klayout.db as db
 
-# Die boundary layer of the merged GDS
+# Die boundary and via layers (V1 to V8) of the merged GDS
 BOUNDARY = (235, 0)
+VIA_LAYERS = {(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}
 
 def read_nets(path):
     """Return the DEF's distance unit and each net's text in the NETS section."""
@@ -56,50 +58,39 @@ def route_segments(record):
     return segments
 
 
-def window_grid(count, width, height):
-    """Return the columns and rows of the die's window grid, closest to its shape."""
-    pairs = [(c, count // c) for c in range(1, count + 1) if count % c == 0]
-    return min(pairs, key=lambda pair: abs(pair[0] / pair[1] - width / height))
+def window_grid(size, width, height):
+    """Return the columns and rows of the die's window grid, and their pitch."""
+    columns = math.ceil(width / size - 1e-9)
+    rows = math.ceil(height / size - 1e-9)
+    return columns, rows, width / columns, height / rows
 
 
-def window_box(path, grid):
-    """Return a window's grid cell in um, from the middle of its clipped shapes.
+def window_box(path, grid, halo):
+    """Return a window's column and row, or None where its vias fit several.
 
-    The clip keeps shapes that cross the window's edge whole, so the shapes'
-    box overhangs the window. Layers whose box spans three windows or more
-    (rails, straps) are left out, and the middle of the rest is snapped to
-    the grid.
+    The deck's clip reaches a little past the window and keeps every shape
+    that it touches, so a window's vias lie within its grid cell grown by
+    the halo. A window whose vias fit one cell only is placed there.
     """
-    columns, rows = grid
+    columns, rows, step_x, step_y = grid
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    die = None
+    vias = db.Region()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
-            die = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
-    if die is None:
-        raise SystemExit(f"cover: {path} has no die boundary on {BOUNDARY}")
-    step_x = die.width() / columns
-    step_y = die.height() / rows
-    box = db.DBox()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
-            continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        layer_box = region.bbox().to_dtype(layout.dbu)
-        if layer_box.width() < 3 * step_x and layer_box.height() < 3 * step_y:
-            box += layer_box
-    if box.empty():
+        if (info.layer, info.datatype) in VIA_LAYERS:
+            vias += db.Region(top.begin_shapes_rec(index))
+    if vias.is_empty():
         return None
-    column = min(int((box.center().x - die.left) / step_x), columns - 1)
-    row = min(int((box.center().y - die.bottom) / step_y), rows - 1)
-    return db.DBox(die.left + column * step_x, die.bottom + row * step_y,
-                   die.left + (column + 1) * step_x, die.bottom + (row + 1) * step_y)
+    bounds = vias.bbox().to_dtype(layout.dbu)
+    fits = []
+    for column in range(max(int(bounds.left // step_x) - 1, 0), min(int(bounds.right // step_x) + 1, columns - 1) + 1):
+        for row in range(max(int(bounds.bottom // step_y) - 1, 0), min(int(bounds.top // step_y) + 1, rows - 1) + 1):
+            if (bounds.left >= column * step_x - halo and bounds.right <= (column + 1) * step_x + halo
+                    and bounds.bottom >= row * step_y - halo and bounds.top <= (row + 1) * step_y + halo):
+                fits.append((column, row))
+    return fits[0] if len(fits) == 1 else None
 
 
 def die_size(path):
@@ -117,8 +108,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--released", required=True, help="released routed DEF")
     parser.add_argument("--changed", required=True, help="ECO's routed DEF")
-    parser.add_argument("--drc", required=True, help="sign-off's drc folder with window*.gds")
+    parser.add_argument("--drc", required=True, nargs="+", help="sign-off's drc folders with window*.gds, one a draw")
     parser.add_argument("--windows", type=int, required=True, help="the die's window count in sign-off's drc note")
+    parser.add_argument("--size", type=float, default=10.0, help="window edge in um")
+    parser.add_argument("--halo", type=float, default=1.0, help="how far a window's vias may reach past it, in um")
     args = parser.parse_args()
 
     # Find the nets whose text differs
@@ -143,44 +136,69 @@ def main():
     x1, y1 = max(b[2] for b in every), max(b[3] for b in every)
     print(f"cover: changed wires lie within ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) um")
 
-    # Read each window that the deck ran on
-    files = sorted(glob.glob(os.path.join(args.drc, "window*.gds")))
-    if not files:
-        print(f"cover: FAIL no window*.gds in {args.drc}")
-        return 1
-    windows = []
-    grid = window_grid(args.windows, *die_size(files[0]))
-    print(f"cover: the die's {args.windows} windows are {grid[0]} columns by {grid[1]} rows")
-    for path in files:
-        box = window_box(path, grid)
-        if box is None:
-            print(f"cover: FAIL {os.path.basename(path)} has no local shape, so its place is unknown")
-            return 1
-        windows.append((os.path.basename(path), box))
-    print(f"cover: {len(windows)} windows read")
-
     # Find the grid's windows that hold each net's segments, before and after
-    width, height = die_size(files[0])
-    step_x, step_y = width / grid[0], height / grid[1]
-    checked = {(round(box.left / step_x), round(box.bottom / step_y)): name for name, box in windows}
-    cells = set()
-    covered = 0
-    touched = set()
-    for name, boxes in sorted(segments.items()):
-        net_cells = set()
+    first = sorted(glob.glob(os.path.join(args.drc[0], "window*.gds")))
+    if not first:
+        print(f"cover: FAIL no window*.gds in {args.drc[0]}")
+        return 1
+    width, height = die_size(first[0])
+    grid = window_grid(args.size, width, height)
+    columns, rows, step_x, step_y = grid
+    if columns * rows != args.windows:
+        print(f"cover: FAIL {args.size} um windows make {columns} by {rows} on the die, "
+              f"not the {args.windows} that the deck counts")
+        return 1
+    print(f"cover: the die's {args.windows} windows are {columns} columns by {rows} rows, "
+          f"{step_x:.3f} by {step_y:.3f} um")
+    net_cells = {}
+    for name, boxes in segments.items():
+        net_cells[name] = set()
         for bx0, by0, bx1, by1 in boxes:
-            for column in range(int(bx0 // step_x), min(int(bx1 // step_x), grid[0] - 1) + 1):
-                for row in range(int(by0 // step_y), min(int(by1 // step_y), grid[1] - 1) + 1):
-                    net_cells.add((column, row))
-        hits = sorted(checked[cell] for cell in net_cells if cell in checked)
-        cells |= net_cells
-        covered += bool(hits)
-        touched.update(hits)
-        print(f"  {name}: {len(boxes)} segments in {len(net_cells)} windows, checked: {' '.join(hits) or 'none'}")
-    print(f"cover: {covered} of {len(segments)} changed nets have a segment in a checked window")
-    print(f"cover: {len(cells)} of the die's windows hold a changed segment, {len(touched)} of them were checked: "
-          f"{' '.join(sorted(touched)) or 'none'}")
-    if not touched:
+            for column in range(int(bx0 // step_x), min(int(bx1 // step_x), columns - 1) + 1):
+                for row in range(int(by0 // step_y), min(int(by1 // step_y), rows - 1) + 1):
+                    net_cells[name].add((column, row))
+    cells = set().union(*net_cells.values())
+    print(f"cover: {len(cells)} of the die's windows hold a changed segment")
+
+    # Match them with the windows of each draw
+    union = set()
+    for folder in args.drc:
+        files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not files:
+            print(f"cover: FAIL no window*.gds in {folder}")
+            return 1
+        if die_size(files[0]) != (width, height):
+            print(f"cover: FAIL the die of {folder} differs from the first draw's")
+            return 1
+        checked = {}
+        unplaced = []
+        for path in files:
+            cell = window_box(path, grid, args.halo)
+            if cell is None:
+                unplaced.append(os.path.basename(path))
+                continue
+            if cell in checked:
+                print(f"cover: FAIL {os.path.basename(path)} and {checked[cell]} fall on the same window {cell}")
+                return 1
+            checked[cell] = os.path.basename(path)
+        print(f"cover: {folder}: {len(files)} windows read, {len(unplaced)} not placed, "
+              f"since they hold no via or their vias fit more than one window")
+        covered = 0
+        for name in sorted(net_cells):
+            hits = sorted(checked[cell] for cell in net_cells[name] if cell in checked)
+            covered += bool(hits)
+            print(f"  {name}: {len(segments[name])} segments in {len(net_cells[name])} windows, "
+                  f"checked: {' '.join(hits) or 'none'}")
+        touched = cells & set(checked)
+        union |= touched
+        print(f"cover: {covered} of {len(segments)} changed nets have a segment in a checked window")
+        print(f"cover: {len(touched)} of the {len(cells)} windows with a changed segment were checked: "
+              f"{' '.join(sorted(checked[cell] for cell in touched)) or 'none'}")
+    if len(args.drc) > 1:
+        missed = sorted(cells - union)
+        print(f"cover: {len(union)} of the {len(cells)} windows with a changed segment were checked in "
+              f"{len(args.drc)} draws; not checked (column, row): {' '.join(map(str, missed)) or 'none'}")
+    if not union:
         print("cover: FAIL the deck checked no window that holds a changed segment")
         return 1
     print("cover: PASS")
