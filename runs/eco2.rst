@@ -393,7 +393,9 @@ equivalence of its netlist (35 s). The run shared the machine with a whole
 sign-off run of the ECO at 8 jobs. An earlier CI run, on commit 7ba94d9,
 failed equivalence after 806 s with no answer, because the patched copy's
 synthesis was not built first to guide the proof; ``make equiv-eco`` now
-builds it.
+builds it. After Release 2.2, CI on a clean clone of commit 8e73183, which
+also runs the fourth bench patch, passed 20 of 20 steps in 1,810 s on an
+otherwise idle machine (`Release 2.2 <release-2.2.rst>`_).
 
 Metal-only procedure
 --------------------

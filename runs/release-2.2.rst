@@ -283,6 +283,9 @@ What this run did not cover
 - Sign-off's bench check gave no note on the runs' time in this run. In
   earlier runs on a loaded machine it noted 43 s for ECO 2's bench and 57 s
   for Release 2.1's, against 40 s (ECO 2 multiplier range).
-- CI last ran on commit e3bbd70 (20 of 20 steps in 1,823 s). It was not run
-  on c649409, whose changes to the build are the order of make's ECO
-  targets.
+- CI ran from a clean clone of commit 8e73183 after the release, which
+  adds the fourth bench patch, a report script and documents to c649409,
+  with ``.ci/run`` on the otherwise idle build machine: 20 of 20 steps
+  passed in 1,810 s.
+  The ECO's metal stage took 13 s there, its equivalence 30 s and the
+  patched unit benches 218 s.
