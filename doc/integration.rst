@@ -49,6 +49,32 @@ are those of Release 2.1, and its LEF equals Release 2.1's. Its Liberty,
 netlist, SPEF, SDC and GDS are the ECO's. No pin or timing arc was added or
 removed. The spare lists mark the 18 cells of cluster 11 that the ECO used.
 
+Some arcs changed value. The table compares the top's Liberty views of
+Release 2.2 with Release 2.1's, both written by ``make handoff`` in the
+release build (``scripts/lib_compare.py``, every table at every point of
+Release 2.1's axes). Every arc that is not listed moved by 0.63 ps or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins and arcs
+     - Move at SS, TT, FF
+     - Cause
+   * - ring_in_data[15:8] and [6:0], setup to ring_clk, both modes
+     - +316 to +463 ps, +201 to +302 ps, +142 to +212 ps
+     - The range check's paths start at these inputs and pass the spare
+       gates into the PLL_MULT flops. Sign-off leaves them 4.1 ns of slack
+       against the 5 ns input budget
+   * - ring_in_data[7], ring_out_data[6] and [7]
+     - 4.4 ps or less
+     - Rerouted wires
+   * - Every scan_clk arc of the shift views (AXI, reset and scan ports)
+     - -8.9 to +6.3 ps, -5.8 to +3.7 ps, -5.1 to +2.5 ps
+     - The net that carries scan_clk from its port buffer to the four clock
+       muxes (net10972) lost 2.35 fF of coupling to the rerouted wires
+       (19.72 to 17.37 fF), so scan_clk reaches the registers up to 8.3 ps
+       earlier at SS. The functional clocks do not pass that net
+
 Outline and notch
 -----------------
 

@@ -383,6 +383,48 @@ Release 2.1's: setup +27.5 ps at SS and hold +10.6 ps at FF (Release 2.1
 +27.6 and +10.6). The multiplier flops have 4.1 ns of setup slack in
 ring_clk at SS, the status flop 4.3 ns.
 
+Timing views
+~~~~~~~~~~~~
+
+Release 2.1's views were written in the release build of Release 2.2 with
+``make handoff ECO_NAME= HANDOFF_DIR=DIR HANDOFF_WORK=WORK`` and compared
+with the ECO's, view by view, by ``scripts/lib_compare.py``. It reads every
+table of every arc of both views, interpolates the ECO's at each point of
+Release 2.1's axes, and fails when a pin, an arc or a table is missing on
+either side (seen failing on a functional view against a shift view).
+
+.. code-block:: text
+
+   $ python3 scripts/lib_compare.py DIR/lib/cle_top_ss.lib build/handoff/lib/cle_top_ss.lib
+   compare: 285 pins, 18 with an arc that moved by more than 1.0
+     ring_in_data[12]: +462.50 (ring_clk setup_rising rise_constraint)
+     ...
+     ring_in_data[1]: +315.87 (ring_clk setup_rising fall_constraint)
+     ring_in_data[7]: -4.44 (ring_clk setup_rising rise_constraint)
+     ring_out_data[7]: +3.56 (ring_clk rising_edge cell_rise)
+     ring_out_data[6]: -2.85 (ring_clk rising_edge cell_fall)
+   compare: the other pins' arcs moved by at most 0.63
+
+   $ python3 scripts/lib_compare.py DIR/lib/cle_top_shift_ss.lib build/handoff/lib/cle_top_shift_ss.lib
+   compare: 285 pins, 224 with an arc that moved by more than 1.0
+     scan_clk: -8.25 ( max_clock_tree_path cell_rise)
+   compare: the other pins' arcs moved by at most 0.43
+
+The setup requirement of the ring inputs grew because the range check's
+paths start there, as the plan expected. The shift views moved because the
+scan_clk net from its port buffer (load_slew11354) to the four clock muxes,
+net10972, lost 2.35 fF of coupling capacitance to the rerouted ring_in_data
+wires (19.72 fF in Release 2.1's SS extraction, 17.37 fF in the ECO's).
+A clock path report in shift mode at SS shows the buffer's delay falling
+from 60.68 to 57.69 ps and the s_axis clock mux's from 68.90 to 64.11 ps,
+so scan_clk reaches u_ingress.hold_data[44] 7.8 ps earlier. Sign-off's own
+port skew check shows the same register at 636.5 ps before and 627.5 ps
+after, and both modes pass at every corner. The plan did not foresee this
+change of a clock net's coupling. Of the nets whose names mark them as
+clock or scan nets (clknet, scan_en_tree and the like), none moved by more
+than 0.06 fF. Other nets that carry a clock under a plain name were not
+listed.
+
 CI
 ~~
 
