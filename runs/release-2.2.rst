@@ -31,7 +31,7 @@ Three earlier attempts signed nothing off:
   they read. Commit c649409 makes ``make signoff`` build it first.
 - The second, on c649409, had passed the layouts, the ECO and the patched
   synthesis when the build machine was restarted and every run on it ended.
-- The third, on the same commit, passed cle_part in 1,216 s. It was then
+- The third, on the same commit, passed cle_part in 1,120 s. It was then
   stopped because its clone lay where sign-off could not find the locked
   limits, so its lock check was not applicable. The fourth run, recorded
   here, was started where sign-off reads them, as Release 2.1's was, 32
