@@ -421,9 +421,13 @@ so scan_clk reaches u_ingress.hold_data[44] 7.8 ps earlier. Sign-off's own
 port skew check shows the same register at 636.5 ps before and 627.5 ps
 after, and both modes pass at every corner. The plan did not foresee this
 change of a clock net's coupling. Of the nets whose names mark them as
-clock or scan nets (clknet, scan_en_tree and the like), none moved by more
-than 0.06 fF. Other nets that carry a clock under a plain name were not
-listed.
+clock or scan nets (clknet, scan_en_tree and the like), 45 moved by more
+than 0.01 fF and none by more than 0.42 fF (clknet_leaf_1__016549_ of the
+ring_clk tree, +0.42 fF). In func mode the register arrivals of each clock
+moved by 0.3 ps or less in sign-off's port skew check. Other nets that
+carry a clock under a plain name were looked for by their drivers among
+the 146 nets whose capacitance moved by more than 0.1 fF. The drivers of
+132 were read, and net10972 is the only clock net among them.
 
 CI
 ~~
