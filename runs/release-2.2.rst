@@ -217,19 +217,20 @@ changed segment, or when two windows of a draw fall on one place. It was
 seen failing on the partition's draw, which lies off the top's changed
 area.
 
-Two more draws of the ECO's DRC ran after the release on the same build,
-each with its own output folder (``signoff run signoff/cle_top_eco2.toml
---only drc --seed N -j 7 --out FOLDER``), in 2,668 s and 2,663 s::
+Four more draws of the ECO's DRC ran after the release on the same build,
+two at a time, each with its own output folder (``signoff run
+signoff/cle_top_eco2.toml --only drc --seed N -j 7 --out FOLDER``), in
+2,663 to 3,006 s::
 
    $PYTHON_EXE scripts/drc_window_cover.py --windows 2183 \
        --released build/flow/cle_top/results/asap7/cle_top/base/6_final.def \
        --changed build/flow/cle_top/results/asap7/cle_top/eco2/6_final.def \
-       --drc build/signoff/cle_top_eco2/drc SEED101/drc SEED202/drc
+       --drc build/signoff/cle_top_eco2/drc SEED101/drc SEED202/drc SEED303/drc SEED404/drc
 
    cover: 44 nets differ, 44 with wires, old or new
    cover: the die's 2183 windows are 59 columns by 37 rows, 9.980 by 9.946 um
    cover: 27 of the die's windows hold a changed segment
-   cover: 24 of the 27 windows with a changed segment were checked in 3 draws; not checked (column, row): (39, 7) (39, 12) (41, 4)
+   cover: 25 of the 27 windows with a changed segment were checked in 5 draws; not checked (column, row): (39, 7) (39, 12)
    cover: PASS
 
 .. list-table::
@@ -255,19 +256,30 @@ each with its own output folder (``signoff run signoff/cle_top_eco2.toml
      - 30 of 437
      - 0
      - 164,945
+   * - Seed 303
+     - 20 of 27
+     - 28 of 437
+     - 0
+     - 168,065
+   * - Seed 404
+     - 21 of 27
+     - 33 of 437
+     - 0
+     - 164,305
 
 Every draw took 18 or more of the 27 windows, far more than the fifth of
 the die that it checks, which suggests that the draw favours the top's own
 routed area, but how it draws was not read. No draw found a marker in a
-judged rule. Three windows with changed wires, (39, 7), (39, 12) and (41,
-4), were in no draw.
+judged rule. Two windows with changed wires, (39, 7) and (39, 12), were in
+no draw that the script could place. They may be among the 28 to 33
+windows a draw that it left unplaced, which was not looked into.
 
 What this run did not cover
 ---------------------------
 
 - DRC ran on sign-off's sample, 437 of 2,183 windows at the top and 65 of
   324 in the partition. Of the 27 windows that hold the ECO's rerouted
-  wires, the release's draw checked 18 and three draws together 24.
+  wires, the release's draw checked 18 and five draws together 25.
 - Windows that the cover script could not place (29 to 33 a draw) are not
   counted as checked, so its counts are lower bounds.
 - At a release only the design's own bench counts for mutants, so the
