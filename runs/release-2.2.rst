@@ -271,8 +271,9 @@ Every draw took 18 or more of the 27 windows, far more than the fifth of
 the die that it checks, which suggests that the draw favours the top's own
 routed area, but how it draws was not read. No draw found a marker in a
 judged rule. Two windows with changed wires, (39, 7) and (39, 12), were in
-no draw that the script could place. They may be among the 28 to 33
-windows a draw that it left unplaced, which was not looked into.
+no draw. The windows that the script left unplaced (28 to 33 a draw) hold a
+few shapes each and no wire, all but one in files of 4 to 5 KB, and the one
+with vias lies at the PLL, so neither of the two is among them.
 
 What this run did not cover
 ---------------------------
@@ -280,8 +281,9 @@ What this run did not cover
 - DRC ran on sign-off's sample, 437 of 2,183 windows at the top and 65 of
   324 in the partition. Of the 27 windows that hold the ECO's rerouted
   wires, the release's draw checked 18 and five draws together 25.
-- Windows that the cover script could not place (29 to 33 a draw) are not
-  counted as checked, so its counts are lower bounds.
+- Windows that the cover script could not place (28 to 33 a draw) are not
+  counted as checked. They hold no wire, so they do not change its counts
+  of windows with changed wires.
 - At a release only the design's own bench counts for mutants, so the
   partition's control logic stays at 14 of 20, on the bar. Its six
   survivors are caught by the partition's control bench, which sign-off
