@@ -11,7 +11,8 @@ package cle_pll_pkg;
   // Lock lost once for this long, just after the next CLKOUT rise
   real glitch_ns = 0.0;
 
-  // EN may fall while locked
-  bit disable_expected = 1'b0;
+  // EN may fall while locked, as the PLL's pin table allows
+  // A bench that knows when it stops the PLL clears this, so that any other fall fails.
+  bit disable_expected = 1'b1;
 
 endpackage
