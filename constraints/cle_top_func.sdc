@@ -88,10 +88,14 @@ set_output_delay 0 -clock ref_clk [get_pins {u_pll/EN u_pll/MULT_INT[*] u_pll/MU
 set_max_delay 707.65 -ignore_clock_latency -through [get_pins u_pll/LOCK]
 # The reference clock is asynchronous to the clocks that sample LOCK, so it has no hold check.
 set_false_path -hold -through [get_pins u_pll/LOCK]
-# The PLL configuration is static while the PLL is locked, because PLL_MULT writes are refused while EN is 1. It is bounded to one ring cycle.
-set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_pll/EN u_pll/MULT_INT[*] u_pll/MULT_FRAC[*]}]
-# The PLL configuration is static while the PLL is locked, so it has no hold check.
-set_false_path -hold -through [get_pins {u_pll/EN u_pll/MULT_INT[*] u_pll/MULT_FRAC[*]}]
+# The PLL takes EN asynchronously to REFCLK. EN may fall at any time, which stops CLKOUT and clears LOCK. It is bounded to one ring cycle.
+set_max_delay 10000 -ignore_clock_latency -through [get_pins u_pll/EN]
+# The PLL takes EN asynchronously to REFCLK, so it has no hold check.
+set_false_path -hold -through [get_pins u_pll/EN]
+# The PLL multiplier is static while the PLL is locked, because PLL_MULT writes are refused while EN is 1. It is bounded to one ring cycle.
+set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_pll/MULT_INT[*] u_pll/MULT_FRAC[*]}]
+# The PLL multiplier is static while the PLL is locked, so it has no hold check.
+set_false_path -hold -through [get_pins {u_pll/MULT_INT[*] u_pll/MULT_FRAC[*]}]
 
 # Ingress FIFO crossings
 # The Gray write pointer, the FIFO words and the reset hand-over enter clk_core through synchronizers. Bound them to the shorter period.

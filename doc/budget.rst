@@ -761,7 +761,11 @@ removed by ``set_false_path -hold``.
      - 707.65 ps
      - Asynchronous, enters the core reset and the ring's status through synchronizers
    * - Top, func
-     - through ``u_pll/EN``, ``MULT_INT``, ``MULT_FRAC``
+     - through ``u_pll/EN``
+     - 10 ns
+     - Taken by the PLL asynchronously to its reference. It may fall at any time, which stops CLKOUT and clears LOCK
+   * - Top, func
+     - through ``u_pll/MULT_INT``, ``MULT_FRAC``
      - 10 ns
      - Static while the PLL is enabled, by the rule in the Integration notes (PLL configuration)
    * - Both levels, func

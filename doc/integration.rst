@@ -294,19 +294,24 @@ LOCKED and has no effect, so the multiplier can change only while the PLL is
 disabled. The PLL's enable pin is EN gated by scan_mode, so scan mode holds
 the PLL disabled, and the enable pin is also held low while core_rst_n
 resets the PLL registers. On that reset EN falls first and the multiplier
-returns to 11.5 one ring_clk cycle later. The configuration is therefore
-static whenever the PLL is enabled, and so whenever it is locked.
+returns to 11.5 one ring_clk cycle later. The multiplier is therefore
+static whenever the PLL is enabled, and so whenever it is locked. EN itself
+is not static. It falls on every core_rst_n and on every PLL_CTRL.EN = 0
+write, also while LOCK is high.
 
 From Release 2.2 a write of a multiplier outside 3.0 to 11.5 (368.64 to
 1,413.12 MHz) is refused with ERROR as well, so the PLL can only be started
 at a clk_core that is signed off and at which every core access finishes in
 time.
 
-The timing exceptions in the constraints rest on this rule. The paths into
-u_pll/EN, u_pll/MULT_INT and u_pll/MULT_FRAC are bounded to one ring_clk
-cycle (10 ns) and have no hold check, and LOCK, which the PLL launches from
-its reference, is bounded to one clk_core cycle and reaches the core reset
-and the ring's status only through synchronizers. Your constraints must
+The multiplier's timing exceptions rest on this rule. The paths into
+u_pll/MULT_INT and u_pll/MULT_FRAC are bounded to one ring_clk cycle (10 ns)
+and have no hold check. The path into u_pll/EN has the same bound and no
+hold check for another reason. The PLL takes EN asynchronously to its
+reference, and EN may fall at any time, which stops CLKOUT and clears LOCK.
+LOCK, which the PLL launches from its reference, is bounded to one clk_core
+cycle and reaches the core reset and the ring's status only through
+synchronizers. Your constraints must
 treat these pins the same way. The Budget record lists every exception with
 its reason.
 
