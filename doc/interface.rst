@@ -251,9 +251,9 @@ Window extraction
 
 Tap power
    ``w = floor((X.i^2 + X.q^2 + 2^17) / 2^18)``. The tap profile is the sum of
-   w over every block of every symbol of the occasion, in 32 bits. |X| is at
-   most 2^21.5, so w is at most 2^25 and 104 blocks (4 symbols of 26) stay
-   below 2^32: the sum never wraps.
+   w over every block of every symbol of the occasion, in 32 bits. ``|X|``
+   is at most 2^21.5, so w is at most 2^25 and 104 blocks (4 symbols of 26)
+   stay below 2^32: the sum never wraps.
 
 PRB-pair vectors
    A PRB pair is 12 consecutive comb samples, pair j = k div 12. For each
@@ -292,7 +292,8 @@ restarts the word count, so the next valid word is a header.
 
 Every word leaves the node exactly 8 ring_clk cycles after it entered, with
 ring_out_valid, so the node is an 8-cycle delay for all traffic. A frame for
-another node leaves unchanged. A frame for node 1 leaves with STATUS set and,
+another node leaves unchanged, and so does a fragment (fewer than three words
+before a gap). A frame for node 1 leaves with STATUS set and,
 for a read that is served, the data word replaced by the register value.
 
 .. list-table::
@@ -325,13 +326,16 @@ for a read that is served, the data word replaced by the register value.
      - NODE_BUSY
      - Refused without effect: the previous core access had not finished
 
+Where ERROR and BUSY both apply, the frame gets ERROR.
+
 A core access (a core register, or the eighth word of a store row) finishes
 within the node's 8-cycle delay at every clk_core that PLL_MULT accepts (see
 `Multiplier range`_), so in functional operation it gets INCOMPLETE only
 when a core reset comes during it. Frames that need the core must start at
-least 8 cycles apart, or the later one gets NODE_BUSY. Store words 0 to 6 of
-a row and the PLL registers do not use the core, so those frames can follow
-each other without a gap.
+least 8 cycles apart, or the later one gets NODE_BUSY. A frame that goes to
+the core counts, whatever its status. One refused with DOWN or NODE_BUSY does
+not. Store words 0 to 6 of a row and the PLL registers do not use the core, so
+those frames can follow each other without a gap.
 
 Registers
 ~~~~~~~~~
@@ -373,7 +377,7 @@ Registers
      - 0 HOLD: no new occasion starts while it is 1
    * - 0x0011
      - OCCASION
-     - RW, BUSY while running
+     - RW, writes BUSY while running
      - 0x1100
      - 1:0 SYMBOLS-1, 12:8 SUBBANDS (1 to 17, else ERROR)
    * - 0x0012
@@ -395,7 +399,7 @@ Registers
        65,535 to 0
    * - 0x0020 + h
      - HYP_h, h = 0..7
-     - RW, BUSY while running
+     - RW, writes BUSY while running
      - 0
      - 5:0 OFFSET (whole lags), 13:8 SHIFT (residual cyclic shift)
    * - 0x2000 to 0x3FFF
@@ -410,14 +414,18 @@ by core_rst_n. While core_rst_n holds them, and for the two ring_clk cycles
 of the node's reset synchronizer after it is released, a write to PLL_CTRL
 or PLL_MULT is not applied, although its status follows the register's own
 rules (DONE, ERROR or LOCKED). Software must not write them then. The others are in clk_core and are reset by the core reset.
-Other addresses, reads of CLEAR and STORE and writes to R registers give
-ERROR. Reserved bits read 0 and are ignored on writes.
+VERSION and PLL_STATUS are answered by the node and are served while the core
+is down. Other addresses, reads of CLEAR and STORE and writes to R registers
+give ERROR. The node gives this ERROR itself, with the core up or down, and
+the frame does not count for the 8-cycle spacing. Reserved bits read 0 and
+are ignored on writes.
 
 The store is written one row of 16 phases at a time. The node collects the
 words of a row, and the write of word w with ``w mod 8 = 7`` writes the row
 from the last words written to its other seven positions. That frame's
 STATUS is the outcome for the whole row. Words 0 to 6 get DONE, or BUSY or
-DOWN when the core could not take the row at that moment.
+DOWN when the core could not take the row at that moment. After a ring or
+core reset, write all eight words of a row again.
 
 An occasion is running (STATUS.BUSY) from its first accepted beat until its
 last result beat has left the results FIFO, or until it is aborted.
@@ -622,20 +630,26 @@ reset must stay asserted for the outcome below.
    * - s_axis_aresetn
      - 4 s_axis_aclk cycles
      - The ingress FIFO is emptied, and s_axis_tready is low until both
-       sides of the FIFO are out of reset. If an occasion's input is
-       incomplete, the occasion is aborted: nothing of it is sent,
+       sides of the FIFO are out of reset. An occasion's input is complete
+       once its last beat has left the ingress FIFO. If an occasion's input
+       is incomplete, the occasion is aborted: nothing of it is sent,
        STATUS.ABORTED is set, and the next beat with tuser = 1 starts a new
        occasion. An occasion whose input was complete is finished and sent
    * - m_axis_aresetn
      - 4 m_axis_aclk cycles
-     - The results FIFO and the m_axis outputs are cleared. If a record is
-       being sent, its remaining beats are dropped and STATUS.RESULT_LOST is
-       set. The estimator is then idle
+     - The results FIFO and the m_axis outputs are cleared. A record is
+       being sent from the start of its drain, after the occasion's last
+       symbol has been processed. If a record is being sent, its remaining
+       beats are dropped and STATUS.RESULT_LOST is set. The estimator is
+       then idle
    * - ring_rst_n
      - 4 ring_clk cycles
      - Frames inside the node are lost. A core access it had started may or
        may not take effect. Core registers, the store and the PLL registers
-       keep their values
+       keep their values. A core frame is served from ring_clk edge 2 after
+       the release, the first edge that can take its data word, whether or
+       not the reset cut a core access. Edge 0 is the first edge that
+       samples ring_rst_n high
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -643,8 +657,8 @@ Partition ports
 ---------------
 
 ``cle_part`` has one clock, clk_core, and no flow control. Every input and
-output is registered next to its pin. All four partitions get the same seq_
-and cfg_ inputs.
+output is registered next to its pin. All four partitions get the same ``seq_``
+and ``cfg_`` inputs.
 
 .. list-table::
    :header-rows: 1
@@ -656,13 +670,15 @@ and cfg_ inputs.
    * - clk_core, rst_n
      - in
      - 1 each
-     - Clock, and reset (active low), which acts at once and is
-       released on clk_core two edges after rst_n rises
+     - Clock, and reset (active low). ret_valid and ret_tap clear on the
+       first clk_core edge after rst_n falls, and ret_data is not reset. The
+       reset is released on clk_core two edges after rst_n rises
    * - smp_valid, smp_addr, smp_data
      - in
      - 1, 9, 128
      - Chunk-buffer write: addr 8 is the bank, 7:0 the row (comb sample in
-       the chunk), data as an s_axis beat
+       the chunk), data as an s_axis beat. A write never goes to the bank
+       that a stream-0 sample step of the same cycle reads
    * - seq_valid
      - in
      - 1
@@ -674,9 +690,15 @@ and cfg_ inputs.
    * - seq_bank, seq_row, seq_stream
      - in
      - 1, 8, 2
-     - Sample steps: bank and row to read, stream s. Row bits 5:0 are the
-       index in the block for sample, pad and flush steps. Drain steps: row
-       is the tap-profile row
+     - Sample steps: bank and row to read, stream s. The row is read on
+       stream 0. Row bits 5:0 are the index in the block for sample, pad and
+       flush steps. Sample and pad steps give index 0 to 63 of a block, each
+       with streams 0 to 3 in order (gaps allowed). Flush step f (0 to 319)
+       gives index (f div 4) mod 64 and stream f mod 4. Its group and first
+       are ignored. Drain steps: row is the tap-profile row,
+       64 x (h div 2) + 16 q + t at LANES = 2, or 64 h + 16 q + t at
+       LANES = 1, for hypothesis h, port q and tap t, with seq_lane = h mod 2
+       (0 at LANES = 1)
    * - seq_group, seq_first
      - in
      - 2, 1
