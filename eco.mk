@@ -5,11 +5,15 @@
 # checkout, so that the released sources still rebuild the released databases.
 # The layout starts from the released routed top, and sign-off reads
 # signoff/cle_top_ECO_NAME.toml.
+# An ECO on an earlier ECO's routed top names that ECO in eco/ECO_NAME/base. Its
+# copy then takes the earlier ECO's patches first, and its layout starts from
+# the earlier ECO's final database, which make builds with ECO_NAME set to it.
 # The ECO that the current release carries, ECO 2 (runs/eco2.rst)
 ECO_NAME ?= eco2
+ECO_BASE := $(strip $(if $(ECO_NAME),$(shell cat eco/$(ECO_NAME)/base 2>/dev/null)))
 ECO_BUILD := $(abspath $(BUILD))/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_PATCHES := $(if $(ECO_BASE),$(sort $(wildcard eco/$(ECO_BASE)/*.patch))) $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_SYNTH_DIR := $(FLOW_BUILD)/cle_top_$(ECO_NAME)/synth
 ECO_RESULTS := $(TOP_DIR)/results/asap7/cle_top/$(ECO_NAME)
 ECO_LOGS := $(TOP_DIR)/logs/asap7/cle_top/$(ECO_NAME)
@@ -72,11 +76,23 @@ ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))
 
+# An ECO on a base ECO is compared with the base ECO's patched synthesis.
+ECO_PLAN_START := $(if $(ECO_BASE),$(FLOW_BUILD)/cle_top_$(ECO_BASE)/synth/cle_top.v,$(TOP_DIR)/synth/cle_top.v)
+
 eco-plan: $(ECO_BUILD)/plan.tcl
 
-$(ECO_BUILD)/plan.tcl: $(call content,$(ECO_SYNTH_DIR)/cle_top.v $(TOP_DIR)/synth/cle_top.v scripts/eco_plan.py)
+ifneq ($(ECO_BASE),)
+$(ECO_PLAN_START): eco-base-synth
+	test -s $@
+
+.PHONY: eco-base-synth
+eco-base-synth:
+	$(MAKE) --no-print-directory synth-eco ECO_NAME=$(ECO_BASE)
+endif
+
+$(ECO_BUILD)/plan.tcl: $(call content,$(ECO_SYNTH_DIR)/cle_top.v $(ECO_PLAN_START) scripts/eco_plan.py)
 	mkdir -p $(@D)
-	$(PYTHON) scripts/eco_plan.py --released $(TOP_DIR)/synth/cle_top.v --patched $(ECO_SYNTH_DIR)/cle_top.v \
+	$(PYTHON) scripts/eco_plan.py --released $(ECO_PLAN_START) --patched $(ECO_SYNTH_DIR)/cle_top.v \
 	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(call corner_libs,SS)) --work $(ECO_BUILD)/sweep --prefix $(ECO_NAME)_ \
 	  --out $@ 2>&1 | tee $(ECO_BUILD)/plan.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -90,9 +106,21 @@ ECO_ENV = ECO_PLAN=$(ECO_BUILD)/plan.tcl ECO_PREFIX=$(ECO_NAME)_ SCAN_CHAIN_MAP=
 # from the released top's final database and only reconnects spare cells.
 ECO_CONNECTIONS := $(wildcard eco/$(ECO_NAME)/connections.tsv)
 
+# The start: the flow's routed top, or the base ECO's final top
+ECO_START := $(if $(ECO_BASE),$(TOP_DIR)/results/asap7/cle_top/$(ECO_BASE),$(TOP_RESULTS))
+
+ifneq ($(ECO_BASE),)
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory eco ECO_NAME=$(ECO_BASE)
+
+$(ECO_START)/6_final.gds: eco-base
+	test -s $@
+endif
+
 ifneq ($(ECO_CONNECTIONS),)
 ECO_START_SUM := eco/$(ECO_NAME)/start.sha256
-ECO_METAL_ENV = ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_START_DEF=$(TOP_RESULTS)/6_final.def \
+ECO_METAL_ENV = ECO_DB_IN=$(ECO_START)/6_final.odb ECO_START_DEF=$(ECO_START)/6_final.def \
   ECO_START_SUM=$(ECO_START_SUM) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_WORK=$(ECO_BUILD) \
   ECO_PREFIX=$(ECO_NAME)_ SPARE_PREFIX=spare_ ECO_LAYER_ADJUSTMENT=0.25 ECO_REPORTS=$(ECO_REPORTS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
@@ -100,7 +128,7 @@ ECO_METAL_ENV = ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_START_DEF=$(TOP_RESULTS
 # Check the start, then reconnect and route in a session of its own
 eco-metal: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/6_final.gds $(ECO_CONNECTIONS) $(ECO_START_SUM) \
+$(ECO_RESULTS)/5_route.odb: $(call content,$(ECO_START)/6_final.gds $(ECO_CONNECTIONS) $(ECO_START_SUM) \
     flow/eco_start.tcl flow/eco_metal.tcl eco.mk)
 	mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)
 	$(ECO_METAL_ENV) $(PNR_CMD) -threads $(NUM_CORES) flow/eco_start.tcl 2>&1 | tee $(ECO_LOGS)/5_0_start.log; \

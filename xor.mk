@@ -6,12 +6,13 @@ GDS_XOR = $(GDS_PYTHON) scripts/gds_xor.py --threads $(XOR_THREADS) --flow-home 
 
 .PHONY: eco-xor eco-xor-selftest
 
-# Every layer of the ECO's GDS against the released GDS
+# Every layer of the ECO's GDS against the GDS of its start, the released top
+# or the base ECO's top
 # A metal-only ECO passes with differences on metals and vias alone. The rule
 # runs every time, so that a failed comparison never stands as a finished report.
-eco-xor: $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+eco-xor: $(ECO_START)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	$(GDS_XOR) --report $(ECO_REPORTS)/xor.rpt $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds 2>&1 \
+	$(GDS_XOR) --report $(ECO_REPORTS)/xor.rpt $(ECO_START)/6_final.gds $(ECO_RESULTS)/6_final.gds 2>&1 \
 	  | tee $(ECO_LOGS)/xor.log; test $${PIPESTATUS[0]} -eq 0
 
 # The released GDS must equal itself on every layer, and a copy with one cell

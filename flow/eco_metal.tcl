@@ -88,7 +88,11 @@ foreach connection $connections {
     $net setSigType SIGNAL
     incr nets_added
   }
+  # A live pin may also move onto a spare tie, which is kept dont-touch too
+  set new_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $new_kept
   $inst setDoNotTouch $inst_kept
   touch $net
 }
