@@ -8,8 +8,8 @@
 # An ECO on an earlier ECO's routed top names that ECO in eco/ECO_NAME/base. Its
 # copy then takes the earlier ECO's patches first, and its layout starts from
 # the earlier ECO's final database, which make builds with ECO_NAME set to it.
-# The ECO that the current release carries, ECO 2 (runs/eco2.rst)
-ECO_NAME ?= eco2
+# The ECO that the current release carries, ECO 3 on ECO 2 (runs/eco3.rst)
+ECO_NAME ?= eco3
 ECO_BASE := $(strip $(if $(ECO_NAME),$(shell cat eco/$(ECO_NAME)/base 2>/dev/null)))
 ECO_BUILD := $(abspath $(BUILD))/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src

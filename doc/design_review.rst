@@ -12,6 +12,8 @@ added P1 to P6, worked on the spare stage's trial output on Release 2.0's
 global placement. A reading of ECO 2's plan (ECO 2: PLL_MULT
 range check, Plan) added E1 to E3, worked on the ECO's routed result in the
 development build, and the reading of the RTL for the bench patch added E4.
+A reading of Release 2.2 against the Interface specification added F1 to F3,
+and the work on ECO 3 (ECO 3: last beats and core reset) added F4 to F6.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +343,90 @@ development build, and the reading of the RTL for the bench patch added E4.
        inputs. The same writes on the third edge take effect. Eight mutants
        of the window pass the bench before that patch and are killed by it
        (ECO 2 multiplier range)
+   * - F1
+     - With OCCASION = 0x0100 (records of 4,232 beats), the last beat held on
+       offer with m_axis_tready low and m_axis_aresetn then low for 4 to 7
+       cycles, STATUS reads 0x0000 where it must read 0x0008, and the same
+       with two beats left. The drain ends the record when the core side of
+       the results FIFO reads empty, while the m side's prefetch and output
+       registers still hold its last beats, so the reset finds no record
+       being sent
+     - high
+     - ECO 3: the egress holds out_empty low from the push of a record's
+       last beat until the edge that counts the record
+     - The shell's ``result_lost`` check (ECO 3's third patch): 1, 2, 3 or 6
+       beats left, reset 4 to 7 cycles, tready low or high on the first
+       edge, STATUS 0x0008 and RECORDS unchanged in all 32 cases. On Release
+       2.2's RTL it fails 16 of 32, exactly the 1- and 2-beat cases
+   * - F2
+     - The core reset reaches m_axis and ring_clk flops as data:
+       m_core_up and r_core_up take a reset synchronizer that the core reset
+       clears at once. A reset falling within the spread of those paths
+       before an edge lets the flops behind them disagree: a beat on offer
+       mixing two result words (with tlast where the next beat is the
+       record's last), a header leaving DONE over a partly loaded store-row
+       word, or a late header mixing DONE and INCOMPLETE bits
+     - high
+     - ECO 3: the m side's and the ring's reset synchronizers clear from the
+       core's own, and their outputs reach the flops only through the
+       two-flop synchronizers on m_axis_aclk and ring_clk. The Interface
+       specification gives the moved outcomes in cycles (Resets, core_rst_n,
+       and Register ring)
+     - The shell's ``reset_spread`` check: two copies run alike, with the
+       reset 2 ps before an edge in one and 2 ps after it in the other, and
+       every m_axis and ring flop but synchronizer first stages and reset
+       synchronizers must agree after the edge. 126 of 126 trials differ on
+       Release 2.2's RTL and none on ECO 3's. The patched top bench checks
+       the new m_axis bound
+   * - F3
+     - The func constraints gave u_pll/EN the reason that the PLL
+       configuration is static while locked because PLL_MULT writes are
+       refused while EN is 1. EN itself falls while LOCK is high on every
+       core_rst_n and on every PLL_CTRL.EN = 0 write
+     - low
+     - EN has its own exception and reason (taken asynchronously to the
+       reference, may fall at any time, stops CLKOUT and clears LOCK), and
+       the multiplier pins keep theirs. Same bounds
+     - Sign-off's exceptions check on the top and on ECO 3's top, which
+       reads the comment of each exception
+   * - F4
+     - The first form of the F1 fix cleared the hold with record_sent and
+       let out_empty rise two edges later. When m_axis_aresetn falls on the
+       first or second m_axis_aclk edge after a last beat's acceptance, the
+       reset's request can reach the drain on the same edge as out_empty,
+       so the record would be counted and RESULT_LOST set. Found by working
+       through the synchronizer timing, not simulated
+     - medium
+     - out_empty rises on the edge that counts the record, and the drain's
+       abort is masked on the edge after it (out_abort is core_request AND
+       NOT out_empty)
+     - The shell's ``result_lost`` check: m_axis_aresetn first sampled 1,
+       2, 3, 4, 6 or 10 edges after the acceptance at 8 clk_core phases,
+       with plain and late-resolving synchronizers, each record counted once
+       with STATUS 0x0000 (48 cases a run)
+   * - F5
+     - PLL_CTRL.EN and PLL_MULT are cleared synchronously through
+       r_pll_reset_n, which core_rst_n clears at once, so a PLL write taken
+       on the edge that the reset reaches can leave some multiplier bits
+       written and others reset for one ring_clk cycle. The PLL's enable is
+       already low then through its own gating, and the next edge loads the
+       reset values, so no rule is broken. Found by the ``reset_spread``
+       check, which had to allow it
+     - low
+     - None. The registers are the flops that this reset clears
+     - The ``reset_spread`` check allows these three registers to differ
+       only where one copy already holds the reset value, and counts the
+       cases (39 a run)
+   * - F6
+     - The core reset asserts at once in clk_core and is data to the
+       results FIFO's write pointer and entry gates, which it does not
+       clear, so a push on the edge it reaches can advance write_gray
+       without writing the entry. The m side takes the reset through its own
+       synchronizer no later than the pointer through its one, so a beat
+       fetched from that entry is dropped with next_valid before it is
+       offered. Reasoned from the RTL, not simulated
+     - low
+     - None
+     - Not covered by a test. The egress bench's core resets and losses of
+       lock check that no beat is made up or repeated, without modelling the
+       spread

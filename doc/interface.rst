@@ -328,6 +328,15 @@ for a read that is served, the data word replaced by the register value.
 
 Where ERROR and BUSY both apply, the frame gets ERROR.
 
+The node takes a core reset through a two-flop synchronizer on ring_clk.
+Count ring_clk edges from the edge that takes a core frame's data word (edge
+0, as in `Multiplier range`_). A core reset asserted before edge -2 gives
+DOWN, and one asserted from edge -2 up to edge 3 gives INCOMPLETE. From edge 3
+on the access has finished, and the frame keeps the access's own status.
+When the synchronizer's first stage resolves late, each bound is one edge
+earlier: a reset between edges -3 and -2 can give INCOMPLETE instead of DOWN,
+and one between edges 2 and 3 the access's own status instead of INCOMPLETE.
+
 A core access (a core register, or the eighth word of a store row) finishes
 within the node's 8-cycle delay at every clk_core that PLL_MULT accepts (see
 `Multiplier range`_), so in functional operation it gets INCOMPLETE only
@@ -428,7 +437,8 @@ DOWN when the core could not take the row at that moment. After a ring or
 core reset, write all eight words of a row again.
 
 An occasion is running (STATUS.BUSY) from its first accepted beat until its
-last result beat has left the results FIFO, or until it is aborted.
+record is counted in RECORDS (see `Record count`_), or until it is aborted or
+its record is cut short.
 
 Multiplier range
 ~~~~~~~~~~~~~~~~
@@ -580,7 +590,7 @@ Requests that can meet
    * - A frame needing the core while the previous core access runs
      - NODE_BUSY, no effect
    * - A new occasion while a record is being sent
-     - Its beats wait behind s_axis_tready until the record has left
+     - Its beats wait behind s_axis_tready until the record is counted
    * - Ingress while both banks hold unprocessed samples
      - s_axis_tready falls once the FIFO is full
    * - m_axis_tready low
@@ -619,9 +629,12 @@ reset must stay asserted for the outcome below.
        lost. PLL_CTRL and PLL_MULT return to reset values, so the PLL stops
        until firmware enables it again. s_axis_tready falls within 3
        s_axis_aclk cycles and stays low until the core is up. Beats taken
-       in those cycles are dropped. A result beat already offered on m_axis stays until accepted,
-       and then no further beat of that record is sent. A core access in
-       progress gets INCOMPLETE
+       in those cycles are dropped. m_axis can still offer a new result
+       beat on the first two m_axis_aclk edges after the assertion (three
+       when the synchronizer's first stage resolves late), and none after.
+       A beat on offer stays until accepted, and then no further beat of
+       that record is sent. A core access in progress gets DOWN or
+       INCOMPLETE as `Register ring`_ gives it in ring_clk edges
    * - Loss of PLL lock
      - none
      - The core reset is asserted with the same outcome as core_rst_n, but
@@ -639,7 +652,8 @@ reset must stay asserted for the outcome below.
      - 4 m_axis_aclk cycles
      - The results FIFO and the m_axis outputs are cleared. A record is
        being sent from the start of its drain, after the occasion's last
-       symbol has been processed. If a record is being sent, its remaining
+       symbol has been processed, until its last beat is counted in
+       RECORDS. If a record is being sent, its remaining
        beats are dropped and STATUS.RESULT_LOST is set. The estimator is
        then idle
    * - ring_rst_n

@@ -25,8 +25,8 @@ step() {
 }
 
 # Layout of both levels as released, the feed points that it gives sign-off,
-# and the release's ECO on the released top
-eco=${SIGNOFF_ECO:-eco2}
+# and the release's ECO on the released top (ECO 3, which starts from ECO 2's)
+eco=${SIGNOFF_ECO:-eco3}
 for target in gds-part views-part gds-top power-sources; do
   step "$target"
 done
