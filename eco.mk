@@ -195,9 +195,16 @@ equiv-eco: $(EQ_ECO_NETLIST) $(ECO_SYNTH_DIR)/cle_top.v
 	  $(call corner_libs,SS) $(SRAM_LIBS),--blackbox cle_part --blackbox cle_pll -I $(ECO_SRC)/rtl,\
 	  $(ECO_RTL_FILES) $(PLL_STUB),$(EQ_TOP_CLOCKS),$(EQ_CONSTANTS),$(EQ_REMOVED_PORTS),$(ECO_SYNTH_DIR)/stages)
 
-$(EQ_ECO_NETLIST): $(call content,$(EQ_ECO_DB) scripts/write_netlist.tcl)
+# A metal-only ECO that uses spare flops names, in eco/ECO_NAME/registers.tsv,
+# the register of the patched synthesis that each one implements. The copy
+# for the proof takes those names, so that the proof pairs each spare with
+# its register rather than search the whole top for a partner.
+ECO_REGISTERS := $(wildcard eco/$(ECO_NAME)/registers.tsv)
+
+$(EQ_ECO_NETLIST): $(call content,$(EQ_ECO_DB) scripts/write_netlist.tcl $(ECO_REGISTERS) scripts/rename_registers.py)
 	mkdir -p $(@D)
 	$(call eq_netlist,$(EQ_ECO_DB),$@)
+	$(if $(ECO_REGISTERS),$(PYTHON) scripts/rename_registers.py --map $(ECO_REGISTERS) $@)
 
 # Sign-off of the ECO's top, into sign-off's own folder for it
 .PHONY: signoff-eco function-eco
@@ -245,9 +252,10 @@ $(FLOW_BUILD)/cle_top_$(ECO_NAME)_route.png: $(call content,$(ECO_RESULTS)/6_fin
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PART_VIEWS)/cle_part.lef $(abspath $(PLL_LEF))" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER_CMD) flow/picture.tcl
 
-# A window round the changed cells, for a metal-only ECO (ECO 2: cluster 11
+# A window round the changed cells, for a metal-only ECO, in um as x0 y0 x1
+# y1: eco/ECO_NAME/picture_area where it exists, else ECO 2's (cluster 11
 # and the ring node's load enable)
-ECO_PICTURE_AREA ?= 380 60 420 100
+ECO_PICTURE_AREA ?= $(or $(strip $(shell cat eco/$(ECO_NAME)/picture_area 2>/dev/null)),380 60 420 100)
 
 runs/cle_top_$(ECO_NAME)_detail.png: $(call content,$(FLOW_BUILD)/cle_top_$(ECO_NAME)_detail.png)
 	magick $(FLOW_BUILD)/cle_top_$(ECO_NAME)_detail.png -resize 640x640 -colors 32 -strip $@

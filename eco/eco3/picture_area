@@ -1,0 +1,1 @@
+365 55 410 115
