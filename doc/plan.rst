@@ -268,9 +268,13 @@ of PLL lock outside scan mode, and released synchronized to clk_core, then
 pipelined to each partition's rst_n. A reset on either side of an
 asynchronous FIFO is passed to the other side through a synchronizer. That
 side stops transferring, and both pointers are cleared only once both sides
-are in reset, so that no pointer jumps under its reader. The PLL
-configuration and enable are ring registers that only core_rst_n resets. The
-Interface specification gives each reset's outcome and minimum length.
+are in reset, so that no pointer jumps under its reader. The m_axis_aclk
+and ring_clk logic takes the core reset through a reset synchronizer that the
+core's own one clears, followed by a two-flop synchronizer, so that every flop
+of those domains sees it on the same edge and a loss of lock shorter than
+their period is still seen. The PLL configuration and enable are ring
+registers that only core_rst_n resets. The Interface specification gives each
+reset's outcome and minimum length.
 
 Floorplan
 ---------

@@ -111,11 +111,13 @@ Gates
        cluster 11. The egress's own pins on both nets stay
 
 Every pin is listed in ``eco/eco3/connections.tsv`` (48 lines: 19 released
-pins, 29 spare pins). The clusters lie beside the logic: cluster 15 at
-(373, 110) um is 8 to 20 um from the m side's flops and gates and about 20
-um from out_empty; cluster 11 at (395, 88) um is 8 um from the drain's
-gates and 6 um from the ring's OR3; cluster 03 at (395, 61) um is 7 um from
-``u_ring_core_reset``. Ten spare cells are used: 7 of cluster 15 (three
+pins, 29 spare pins). The clusters lie beside the logic, by the Manhattan
+distance from the centre of their gates. Cluster 15 at (373, 110) um is 6
+to 25 um from the m side's flops and gates and 16 to 26 um from the
+egress's core-side cells. Cluster 11 at (395, 88) um is 14 to 16 um from the
+drain's gates and 7 um from the ring's OR3 and NOR2. Cluster 03 at (395, 61)
+um is 7 um from ``u_ring_core_reset`` and 46 um from
+``u_ring_core_sync.capture``. Ten spare cells are used: 7 of cluster 15 (three
 NOR2, one NAND2, the AO22, one INV and one flop), two of cluster 11 (its
 last free NAND2 and NOR2) and one INV of cluster 03.
 
@@ -156,3 +158,103 @@ Targets
    * - Equivalence
      - the ECO's netlist equal to the patched RTL's synthesis (equiv) and to
        the patched RTL (rtl)
+
+Results
+-------
+
+The figures below come from the development build of the ECO's commits
+(``make eco-metal``, ``make eco``, ``make eco-xor``, ``make equiv-eco``, a
+whole ``signoff run signoff/cle_top_eco3.toml --record``, the project's own
+checks on the ECO's top) unless they name Release 2.3's run (`Release 2.3
+<release-2.3.rst>`_).
+
+The stage
+~~~~~~~~~
+
+``make eco-metal ECO_NAME=eco3`` first built ECO 2's top as its base,
+found its routed DEF equal to the checksum (the same DEF came out of a
+second build from an empty folder) and the start database equal to it, made
+the 48 connections and routed the 31 touched nets again. The router's first
+pass left four markers, which its later passes cleared.
+
+.. code-block:: text
+
+   eco: 48 connections to make
+   eco: 10 spare cells used, 10 nets added
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: the router left no marker
+   eco: every cell kept its master, place and orientation
+   [INFO ANT-0002] Found 0 net violations.
+
+The mask XOR against ECO 2's GDS (``make eco-xor ECO_NAME=eco3``, 982 s)
+found 12 of 48 layers different, V1 to V6 and M2 to M7, each judged
+allowed, and every base layer, M1, M8 and M9 the same. M1 holds 16 more
+shapes than before, all inside existing ones, so its XOR is empty.
+
+Equivalence
+~~~~~~~~~~~
+
+The first proof of the ECO's routed netlist against the patched RTL ended
+without an answer after 15 minutes: the checker found no partner for the
+new register in the spare flop that implements it, and without that pair
+it could relate no registers at all. A trial in the looser mode settled
+also ended without an answer, and trials that named core_rst_n as the reset
+were stopped after 4 to 26 minutes with none. The netlist copy for the proof now
+gives ``spare_15_flop_26`` the name under which the patched synthesis keeps
+the register, ``u_egress.last_held$_DFFE_PP_`` (``eco/eco3/registers.tsv``),
+and the proof then ends EQUIVALENT in about a minute. Sign-off's own equiv
+and rtl checks passed on the unrenamed layout.
+
+Sign-off
+~~~~~~~~
+
+The whole run of ``signoff/cle_top_eco3.toml`` passed every check except
+levels, because the partition's own run had not yet been made in that
+build folder (29 passed, levels failed). It wrote 17 figures. Its power
+figure, 77.8 mW, left out the partitions for the same reason, so the power
+and levels checks were run again once the partition's run had passed, and
+that run's power figure was recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 2 (Release 2.2)
+     - ECO 3
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0
+   * - Nets rerouted (sign-off's count)
+     - 44
+     - 31 (goal at most 40)
+   * - Setup at SS, func
+     - +27.5 ps
+     - +12.9 ps
+   * - Hold at FF
+     - +10.6 ps
+     - +10.6 ps
+   * - Mutants caught, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 99.9%, 99.3%
+     - 99.9%, 99.3%
+   * - Timing exceptions
+     - 28
+     - 30 (EN split from the multiplier)
+
+The setup margin fell to +12.9 ps on the drain's new abort path, which
+starts at ``u_egress.out_empty``, whose QN now also drives the NAND2 of
+cluster 11 about 15 um away (116 ps from the clock edge to QN), passes the
+NAND2 and the NOR2 of cluster 11 and ends at the drain's covariance word
+counter ``u_engine.u_drain.cov_word[4]``. The plan's aim of Release 2.2's
+margin is missed by 14.6 ps. The path meets timing with the 21 ps of
+uncertainty and 5% OCV, so the layout stays.
+
+The control mutant that survives is 91,
+``cle_egress.v:185``, ``last_held`` stuck at 1 in ``~last_held``, which
+gives back Release 2.2's out_empty. The top bench has no run with an
+m_axis reset while a record's last beat is held. The shell's ``result_lost``
+check catches it (its mutant "egress out_empty high with a pushed last beat
+not yet counted" is killed by that check).
