@@ -67,3 +67,20 @@ cle_top_eco2,setup_slack_ns,0.027549
 cle_top_eco2,synth_cells,47485
 cle_top_eco2,timed_endpoints,64954
 cle_top_eco2,wire_length_um,764807
+cle_top_eco3,bench_halflag_db_x100,-383
+cle_top_eco3,bench_symbol_cycles,39177
+cle_top_eco3,bench_workload_end_ns,232888
+cle_top_eco3,bench_workload_start_ns,198644
+cle_top_eco3,cell_area_um2,11437.6
+cle_top_eco3,core_area_um2,216511
+cle_top_eco3,die_area_um2,216678
+cle_top_eco3,excepted_endpoints,928
+cle_top_eco3,exceptions,30
+cle_top_eco3,hold_slack_ns,0.010632
+cle_top_eco3,max_delays_ns,10.7076
+cle_top_eco3,period_ns,8.138
+cle_top_eco3,power_mw,260.041
+cle_top_eco3,setup_slack_ns,0.012935
+cle_top_eco3,synth_cells,48044
+cle_top_eco3,timed_endpoints,64956
+cle_top_eco3,wire_length_um,765109
