@@ -24,7 +24,7 @@ cle_top,cell_area_um2,11437.6
 cle_top,core_area_um2,216511
 cle_top,die_area_um2,216678
 cle_top,excepted_endpoints,948
-cle_top,exceptions,28
+cle_top,exceptions,30
 cle_top,hold_slack_ns,0.010634
 cle_top,max_delays_ns,10.7076
 cle_top,period_ns,8.138
