@@ -398,3 +398,21 @@ routing.
      - none after the ECO's detailed routing
      - 0 (deck and router)
      - 216,678 um2 die, 11,438 um2 cells
+   * - `ECO 3 <eco3.rst>`_
+     - cle_top_eco3
+     - metal-only stage on Release 2.2's top, whole sign-off in the development build (29 checks passed, levels failed before the partition's run was made); 31 nets rerouted, no cell changed
+     - +12.9 ps
+     - 0
+     - +10.6 ps
+     - none after the ECO's detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
+   * - `Release 2.3 <release-2.3.rst>`_
+     - cle_top
+     - whole sign-off at the release bars on commit 7e49f1a, SIGNOFF FAIL: 29 checks passed, record 18 of 19 (exceptions 30 against 28 recorded)
+     - +27.6 ps
+     - 0
+     - +10.6 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
