@@ -63,8 +63,16 @@ The run
    * - signoff-top (``--release``)
      - SIGNOFF FAIL, 29 checks passed, record 18 of 19
      - 3,053 s
-   * - signoff-eco (``--release``) and the steps after it
-     - running when the session's work was landed
+   * - signoff-eco (``--release``)
+     - 27 checks passed, none failed, when the work was landed: lock,
+       design, bench, coverage, mutants, gatesim, equiv, rtl, frozen,
+       placement, routing, slack, clocks, electrical, sdc, constrained,
+       exceptions, power, IR, LVS and the rest; DRC at 275 of its 437
+       windows, and levels, goals and record not yet run
+     - over 2,300 s
+   * - the own checks, equiv-eco, eco-xor, eco-unit-test and the ECO's own
+       checks
+     - not reached
      -
 
 cle_part's main figures, as its record holds them: setup +15.0 ps at SS,
