@@ -217,8 +217,10 @@ function-eco: $(ECO_BUILD)/cle_top.json
 	signoff run signoff/cle_top_$(ECO_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-eco
 
 # A metal-only ECO keeps the released chains, so their lengths come from the
-# released top's stitch
+# released top's stitch, with one more flop for each spare flop whose SI it
+# connects
 ECO_STITCH_LOG = $(if $(ECO_CONNECTIONS),$(TOP_DIR)/logs/asap7/cle_top/base/3_1_place_gp_skip_io.log,$(ECO_LOGS)/5_1_edit.log)
+ECO_SPLICED = $(if $(ECO_CONNECTIONS),$(shell awk -F'\t' '$$1 ~ /^spare_.*_flop_/ && $$2 == "SI" {print $$1}' $(ECO_CONNECTIONS)))
 
 # The project's own checks on the ECO's top, each in a make of its own with
 # the ECO's netlist, layout, parasitics, chain lengths and patched RTL
@@ -226,7 +228,8 @@ ECO_CHECKS := flat-timing insertion-delay layout-check ir-sum scan-shift x-check
 ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks/$(ECO_NAME) CHECKS_BUILD=$(abspath $(BUILD))/checks/$(ECO_NAME) \
   TOP_SPEF_DIR=$(BUILD)/signoff/cle_top_$(ECO_NAME)/parasitics FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
   LAYOUT_TOP_DEF=$(ECO_RESULTS)/6_final.def IR_TOP_DIR=$(BUILD)/signoff/cle_top_$(ECO_NAME) \
-  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_STITCH_LOG=$(ECO_STITCH_LOG) RTL_FILES="$(ECO_RTL_FILES)" \
+  TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_STITCH_LOG=$(ECO_STITCH_LOG) SCAN_SPLICED="$(ECO_SPLICED)" \
+  RTL_FILES="$(ECO_RTL_FILES)" \
   XPROP_BENCH=$(ECO_SRC)/tests/xprop/cle_xprop_tb.sv
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS))

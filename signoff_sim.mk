@@ -48,6 +48,8 @@ SCAN_CAPTURE_FLOPS = \
   'load0=^\\u_regs\.acc_ack\$$' \
   'load1=^\\u_regs\.u_req_sync\.settle\$$'
 
+# SCAN_SPLICED names the spare flops that a metal-only ECO splices into the top's chains.
+SCAN_SPLICED ?=
 scan_trace = $(PYTHON) tests/scan/scan_chains.py $$(sed 's/^/--cells /' $(CELL_LIST)) \
   $(addprefix --cells ,$(KIT_MEMORIES) $(PLL_STUB)) --spare-prefix spare_
 
@@ -60,7 +62,7 @@ $(SCAN_BUILD)/cle_part.chains: $(call content,$(PART_NETLIST) $(PART_STITCH_LOG)
 $(SCAN_BUILD)/cle_top.chains: $(call content,$(TOP_NETLIST) $(PART_NETLIST) $(TOP_STITCH_LOG) $(PART_STITCH_LOG) \
     tests/scan/scan_chains.py $(CELL_LIST))
 	mkdir -p $(@D)
-	$(scan_trace) --top cle_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) --chains 20 \
+	$(scan_trace) --top cle_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) --chains 20 $(addprefix --spliced ,$(SCAN_SPLICED)) \
 	  --stitch-log cle_top=$(TOP_STITCH_LOG) --stitch-log cle_part=$(PART_STITCH_LOG) \
 	  $(addprefix --target ,$(SCAN_CAPTURE_FLOPS)) --out $@ --report $(@:.chains=.report)
 
@@ -116,6 +118,14 @@ scan-shift-selftest: $(SCAN_BUILD)/cle_part.chains $(SCAN_BUILD)/cle_top.chains 
 	  echo "scan-shift-selftest: the tracer passed a cut chain"; exit 1; fi; \
 	  grep ERROR $(SELFTEST)/cut_trace.log; echo "scan-shift-selftest: the tracer failed, as it must"
 	$(call scan_must_fail,cle_part with the scan input of chain 1 position 2900 tied low,0,$(SELFTEST_CUT_SOURCES),+chains=$(SCAN_BUILD)/cle_part.chains,$(SELFTEST)/cut.log)
+
+# Name a spliced spare flop that the released top leaves tied off
+	@echo "scan-shift-selftest: tracing the top with a splice that it does not hold"
+	@if $(scan_trace) --top cle_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) --chains 20 \
+	    --spliced spare_15_flop_26 --stitch-log cle_top=$(TOP_STITCH_LOG) --stitch-log cle_part=$(PART_STITCH_LOG) \
+	    --out $(SELFTEST)/spliced.chains --report $(SELFTEST)/spliced.report > $(SELFTEST)/spliced_trace.log 2>&1; then \
+	  echo "scan-shift-selftest: the tracer passed a splice that the netlist does not hold"; exit 1; fi; \
+	  grep ERROR $(SELFTEST)/spliced_trace.log; echo "scan-shift-selftest: the tracer failed, as it must"
 
 # Keep the core reset asserted, so that the last capture takes reset values
 	$(call scan_must_fail,cle_top with the core reset held through the last capture,1,$(SCAN_TOP_SOURCES),+chains=$(SCAN_BUILD)/cle_top.chains +keep_core_reset,$(SELFTEST)/reset.log)

@@ -14,6 +14,7 @@ range check, Plan) added E1 to E3, worked on the ECO's routed result in the
 development build, and the reading of the RTL for the bench patch added E4.
 A reading of Release 2.2 against the Interface specification added F1 to F3,
 and the work on ECO 3 (ECO 3: last beats and core reset) added F4 to F6.
+Release 2.3's first release run added F7.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +431,20 @@ and the work on ECO 3 (ECO 3: last beats and core reset) added F4 to F6.
      - Not covered by a test. The egress bench's core resets and losses of
        lock check that no beat is made up or repeated, without modelling the
        spread
+   * - F7
+     - ECO 3 uses spare_15_flop_26 as last_held with its SE and SI still on
+       the cluster's tie net, so a functional flop joins no scan chain,
+       against the spare plan's rule that a fix using a spare flop splices
+       it into a chain (Integration notes, Spare cells). The scan shift
+       check of the release run fails: 107,955 of 107,956 scan flops on
+       chains, one spare flop not tied off
+     - medium
+     - ECO 3 joins the flop's SE to the scan-enable leaf of its neighbours
+       and splices it into chain 17 between u_engine.u_seq_store.c_row[7]
+       and c_stream[0], on its own clock leaf. The scan tracer takes the
+       spliced spare flops from the ECO's connection table and expects one
+       more flop on their chain than the stitch logged
+     - ``make eco-scan-shift ECO_NAME=eco3``: chain 17 traced with 3,741
+       flops, shift and capture through all 20 chains. The tracer fails
+       when it is told of a splice that the netlist does not hold
+       (``make scan-shift-selftest`` on the released top)

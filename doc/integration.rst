@@ -75,6 +75,18 @@ Release 2.1's axes). Every arc that is not listed moved by 0.63 ps or less.
        (19.72 to 17.37 fF), so scan_clk reaches the registers up to 8.3 ps
        earlier at SS. The functional clocks do not pass that net
 
+Release 2.3 hands over the top after ECO 3, a metal-only change of ECO 2's
+routed top made from ten spare cells (`ECO 3 <../runs/eco3.rst>`_). An
+m_axis_aresetn that comes while a record's last beats are still in the m
+side's registers sets STATUS.RESULT_LOST, and the core reset reaches the
+m_axis_aclk and ring_clk logic only through synchronizers on those clocks
+(Interface specification, Resets and Register ring). VERSION still reads
+0x0302. No cell was added, removed or moved, so the abstract, pins, outline,
+power grid and the partition's views are those of Release 2.2. The spare
+flop that holds a record open is spliced into scan chain 17, which is one
+flop longer and now inverts (Scan). The spare lists mark the ten cells that
+ECO 3 uses.
+
 Outline and notch
 -----------------
 
@@ -419,8 +431,8 @@ top after routing, which shifted and captured through every chain.
    * - 17
      - Top, sample ingress, then core logic
      - s_axis_aclk, then clk_core
-     - 3,740 (2,241 and 1,499)
-     - no
+     - 3,741 (2,241 and 1,500)
+     - yes
    * - 18
      - Top, results, then core logic
      - m_axis_aclk, then clk_core
@@ -432,7 +444,13 @@ top after routing, which shifted and captured through every chain.
      - 3,740 (458 and 3,282)
      - no
 
-The chains hold 23,249 flops in each partition and 14,959 at the top. The
+ECO 3 splices spare_15_flop_26, the results FIFO's last_held register, into
+chain 17 between u_engine.u_seq_store.c_row[7] and c_stream[0], which share
+its clock leaf. Before Release 2.3 chain 17 held 3,740 flops (1,499 of
+clk_core) and did not invert. Chain 17's figures are from ``make
+eco-scan-shift`` on ECO 3's routed top.
+
+The chains hold 23,249 flops in each partition and 14,960 at the top. The
 flops of the reset synchronizers have an asynchronous reset and no scan twin,
 so they stay off the chains (2 in each partition, 20 at the top).
 
@@ -522,9 +540,11 @@ they join no scan chain. A fix that puts a spare flop to use joins SE to
 scan_en and splices SI and QN into a chain in metal. Spares are fixed in
 place and named ``spare_NN_...`` by cluster, and ``spares/cle_top.csv``
 and ``spares/cle_part.csv`` of the hand-off list each one with its cell,
-location, input nets and output net, marked free, used or tie. In Release
-2.2, ECO 2 uses 18 gates of the top's cluster 11, and every other spare is
-free.
+location, input nets and output net, marked free, used or tie. ECO 2 uses
+18 gates of the top's cluster 11. ECO 3 uses cluster 11's last NAND2 and
+NOR2, seven cells of cluster 15 (three NOR2, a NAND2, the AO22, an INV and
+the flop spare_15_flop_26, which it splices into chain 17) and an INV of
+cluster 03. Every other spare is free.
 
 Views
 -----

@@ -110,8 +110,8 @@ Gates
        and ``eco3_abort`` = NOR2(``eco3_abort_n``, ``eco3_abort_n``), spare
        cluster 11. The egress's own pins on both nets stay
 
-Every pin is listed in ``eco/eco3/connections.tsv`` (48 lines: 19 released
-pins, 29 spare pins). The clusters lie beside the logic, by the Manhattan
+Every pin is listed in ``eco/eco3/connections.tsv`` (51 lines: 20 released
+pins, 31 spare pins). The clusters lie beside the logic, by the Manhattan
 distance from the centre of their gates. Cluster 15 at (373, 110) um is 6
 to 25 um from the m side's flops and gates and 16 to 26 um from the
 egress's core-side cells. Cluster 11 at (395, 88) um is 14 to 16 um from the
@@ -120,6 +120,30 @@ um is 7 um from ``u_ring_core_reset`` and 46 um from
 ``u_ring_core_sync.capture``. Ten spare cells are used: 7 of cluster 15 (three
 NOR2, one NAND2, the AO22, one INV and one flop), two of cluster 11 (its
 last free NAND2 and NOR2) and one INV of cluster 03.
+
+Scan
+~~~~
+
+The spare flop that holds last_held is an SDFHx1, and the spare plan joins
+a spare flop put to use to a chain (Integration notes, Spare cells). Its SE
+moves from the cluster's tie net to ``scan_en_tree_1_143_y`` and its SI to
+``_003320_``, the QN of ``u_engine.u_seq_store.c_row[7]``, and the SI of the
+next flop of chain 17, ``c_stream[0]``, moves to the spare's QN
+(``eco3_last_held_n``). Both neighbours lie within 2.9 um of the spare, on
+its own clock leaf (``clknet_leaf_80__016547_``) and its scan-enable leaf,
+so the new shift paths have the skew of the links that they replace, and
+the pair is the nearest such link of any chain. Chain 17 grows to 3,741
+flops, and its scan_out now inverts. ECO 3 as first made left the flop off
+every chain, which Release 2.3's second release run found (design review
+F7). The scan tracer takes the
+spliced flops from the SI lines of the connection table and expects one
+more top flop on their chain than the stitch logged. Told of a splice that
+the netlist does not hold, it fails, on that release run's ECO netlist and
+on the released top in ``make scan-shift-selftest``::
+
+   scan_chains: ERROR spliced spare flop spare_15_flop_26 is on 0 chains, not one
+   scan_chains: ERROR 107955 flops on chains, 107956 scan flops in the netlist
+   SCAN CHAINS FAIL
 
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +169,7 @@ Targets
    * - Cells added, removed, moved, resized
      - 0 each (sign-off goals)
    * - Nets rerouted
-     - at most 40 (31 touched and neighbours that the router moves);
+     - at most 40 (33 touched and neighbours that the router moves);
        sign-off goal
    * - Base layers, placement, clock tree, ports, pins, pin order, outline
      - unchanged from ECO 2's routed top (sign-off [frozen])
@@ -174,22 +198,22 @@ The stage
 ``make eco-metal ECO_NAME=eco3`` first built ECO 2's top as its base,
 found its routed DEF equal to the checksum (the same DEF came out of a
 second build from an empty folder) and the start database equal to it, made
-the 48 connections and routed the 31 touched nets again. The router's first
-pass left four markers, which its later passes cleared.
+the 51 connections and routed the 33 touched nets again. The router's first
+pass left seven markers, which its later passes cleared.
 
 .. code-block:: text
 
-   eco: 48 connections to make
+   eco: 51 connections to make
    eco: 10 spare cells used, 10 nets added
-   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.
    eco: the router left no marker
    eco: every cell kept its master, place and orientation
    [INFO ANT-0002] Found 0 net violations.
 
-The mask XOR against ECO 2's GDS (``make eco-xor ECO_NAME=eco3``, 982 s)
+The mask XOR against ECO 2's GDS (``make eco-xor ECO_NAME=eco3``, 659 s)
 found 12 of 48 layers different, V1 to V6 and M2 to M7, each judged
-allowed, and every base layer, M1, M8 and M9 the same. M1 holds 16 more
+allowed, and every base layer, M1, M8 and M9 the same. M1 holds 12 more
 shapes than before, all inside existing ones, so its XOR is empty.
 
 Equivalence
@@ -209,12 +233,12 @@ and rtl checks passed on the unrenamed layout.
 Sign-off
 ~~~~~~~~
 
-The whole run of ``signoff/cle_top_eco3.toml`` passed every check except
-levels, because the partition's own run had not yet been made in that
-build folder (29 passed, levels failed). It wrote 17 figures. Its power
-figure, 77.8 mW, left out the partitions for the same reason, so the power
-and levels checks were run again once the partition's run had passed, and
-that run's power figure was recorded.
+The whole run of ``signoff/cle_top_eco3.toml --record`` with the splice
+ended SIGNOFF PASS with 30 checks (a run that writes the record does not
+compare it) and wrote its 17 figures. The partition's passing run was in
+the same build folder, so levels passed and the power figure counts the
+partitions (260.04 mW). Where a figure differs from the run before the
+splice, the table gives both.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +251,10 @@ that run's power figure was recorded.
      - 0
    * - Nets rerouted (sign-off's count)
      - 44
-     - 31 (goal at most 40)
+     - 33 (goal at most 40), 31 before the splice
    * - Setup at SS, func
      - +27.5 ps
-     - +12.9 ps
+     - +10.6 ps, +12.9 ps before the splice
    * - Hold at FF
      - +10.6 ps
      - +10.6 ps
@@ -244,13 +268,16 @@ that run's power figure was recorded.
      - 28
      - 30 (EN split from the multiplier)
 
-The setup margin fell to +12.9 ps on the drain's new abort path, which
+The setup margin fell to +10.6 ps on the drain's new abort path, which
 starts at ``u_egress.out_empty``, whose QN now also drives the NAND2 of
-cluster 11 about 15 um away (116 ps from the clock edge to QN), passes the
+cluster 11 about 15 um away (118 ps from the clock edge to QN), passes the
 NAND2 and the NOR2 of cluster 11 and ends at the drain's covariance word
-counter ``u_engine.u_drain.cov_word[4]``. The plan's aim of Release 2.2's
-margin is missed by 14.6 ps. The path meets timing with the 21 ps of
-uncertainty and 5% OCV, so the layout stays.
+counter ``u_engine.u_drain.cov_word[4]``. The splice does not touch this
+path, but the metal stage routes every touched net again from ECO 2's top,
+and with three more nets the router laid this path's wires a little
+differently (+12.9 ps before). The plan's aim of Release 2.2's margin is
+missed by 16.9 ps. The path meets timing with the 21 ps of uncertainty and
+5% OCV, so the layout stays.
 
 The control mutant that survives is 91,
 ``cle_egress.v:185``, ``last_held`` stuck at 1 in ``~last_held``, which
@@ -258,3 +285,20 @@ gives back Release 2.2's out_empty. The top bench has no run with an
 m_axis reset while a record's last beat is held. The shell's ``result_lost``
 check catches it (its mutant "egress out_empty high with a pushed last beat
 not yet counted" is killed by that check).
+
+Own checks
+~~~~~~~~~~
+
+The project's own checks on the ECO's top (``make eco-flat-timing``,
+``eco-insertion-delay``, ``eco-layout-check``, ``eco-ir-sum``,
+``eco-scan-shift`` and ``eco-x-check`` with ``ECO_NAME=eco3``) passed after
+the splice. Flat timing across both levels gives +10.3 ps of setup at SS on
+the same abort path and +11.4 ps of hold at FF, insertion delay is at most
+571.6 ps at SS, and the two levels' IR drops add to 1.99% on VDD and 1.34%
+on VSS, as in Release 2.2. The scan check shifts and captures through all 20
+chains::
+
+   scan_chains: spliced spare flop spare_15_flop_26 is on chain 17
+   scan_chains: 107956 of 107956 scan flops on 20 chains, 543 spare flops outside them
+   scan: chain 17: 3741 flops, inversion 1, 2328 bits checked, 0 wrong, 0 unknown: pass
+   SCAN SHIFT PASS

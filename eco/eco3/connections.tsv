@@ -62,3 +62,10 @@ _083885_	A1	eco3_abort	_017345_
 _083885_	A2	eco3_abort	_017345_
 _083892_	A2	eco3_abort	_017345_
 _083899_	B	eco3_abort	_017345_
+
+# The spare flop joins chain 17 between c_row[7] and c_stream[0] of the
+# sequence store, whose clock leaf it shares, so that it shifts and captures
+# in test like every other flop
+spare_15_flop_26	SE	scan_en_tree_1_143_y	spare_15_tie_4_y
+spare_15_flop_26	SI	_003320_	spare_15_tie_4_y
+u_engine.u_seq_store.c_stream\[0\]$_DFF_P_	SI	eco3_last_held_n	_003320_

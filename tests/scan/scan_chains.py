@@ -301,18 +301,19 @@ class Tracer:
             net = pins["scan_out"][len(pins["scan_out"]) - 1 - inner_chain]
 
 
-def flop_count(tracer, module, spare_prefix, loose):
+def flop_count(tracer, module, spare_prefix, loose, spliced=()):
     """Count the scan flops, and apart from them the spare flops.
 
     A spare flop stays out of the count only while its scan and data inputs are
-    on its cluster's tie nets; loose collects those that are not.
+    on its cluster's tie nets; loose collects those that are not. A spare flop
+    that an ECO splices into a chain counts as a scan flop.
     """
     total = 0
     spares = 0
     for name, (master, pins) in module.instances.items():
         if SCAN_FLOP.match(master):
             plain = name.lstrip("\\")
-            if spare_prefix and plain.startswith(spare_prefix):
+            if spare_prefix and plain.startswith(spare_prefix) and plain not in spliced:
                 tied = all(pins.get(pin) and all(bit.lstrip("\\").startswith(spare_prefix) and "_tie_" in bit
                                                  for bit in pins[pin]) for pin in ("SI", "SE", "D"))
                 if tied:
@@ -372,6 +373,8 @@ def main():
                         help="write a copy of the netlist with this flop's scan input tied low, for a failing run")
     parser.add_argument("--break-out", help="netlist copy of --break-link")
     parser.add_argument("--spare-prefix", default="", help="name prefix of the spare flops, which join no chain")
+    parser.add_argument("--spliced", action="append", default=[],
+                        help="a top spare flop that an ECO splices into a chain, one more than its stitch")
     parser.add_argument("--out", required=True, help="chain file for the bench")
     parser.add_argument("--report", required=True, help="flop list of every chain")
     args = parser.parse_args()
@@ -399,6 +402,16 @@ def main():
         crossing = f", {len(latches)} lockup latch{'es' if len(latches) > 1 else ''}" if latches else ""
         print(f"scan_chains: chain {chain}: {len(flops)} flops{crossing}, {state}")
 
+    # Find the spare flops that an ECO splices into the top's chains
+    added = defaultdict(int)
+    for spare in args.spliced:
+        found = [chain for chain, (flops, _) in enumerate(chains) for name, _ in flops if name.lstrip("\\") == spare]
+        if len(found) != 1:
+            problems.append(f"spliced spare flop {spare} is on {len(found)} chains, not one")
+            continue
+        added[found[0]] += 1
+        print(f"scan_chains: spliced spare flop {spare} is on chain {found[0]}")
+
     # Compare with the stitch step's own counts
     # A partition chain at the top is its partition's chain, with no top flop added.
     for entry in args.stitch_log:
@@ -408,8 +421,9 @@ def main():
         if level == args.top:
             for chain, (flops, _) in enumerate(chains):
                 own = sum(1 for name, _ in flops if "/" not in name)
-                if own != lengths.get(chain, 0):
-                    problems.append(f"chain {chain}: {own} {level} flops traced, {lengths.get(chain, 0)} stitched")
+                if own != lengths.get(chain, 0) + added[chain]:
+                    problems.append(f"chain {chain}: {own} {level} flops traced, {lengths.get(chain, 0)} stitched"
+                                    f" and {added[chain]} spliced")
                 compared += chain in lengths
         else:
             for chain, master, inner_chain, count in tracer.crossings:
@@ -426,7 +440,7 @@ def main():
     # Every scan flop must sit on exactly one chain
     chained = sum(len(flops) for flops, _ in chains)
     loose = []
-    total, spares = flop_count(tracer, top, args.spare_prefix, loose)
+    total, spares = flop_count(tracer, top, args.spare_prefix, loose, set(args.spliced))
     if loose:
         problems.append(f"{len(loose)} spare flops not tied off, such as {loose[0]}")
     names = [name for flops, _ in chains for name, _ in flops]
