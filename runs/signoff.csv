@@ -80,7 +80,7 @@ cle_top_eco3,hold_slack_ns,0.010632
 cle_top_eco3,max_delays_ns,10.7076
 cle_top_eco3,period_ns,8.138
 cle_top_eco3,power_mw,260.041
-cle_top_eco3,setup_slack_ns,0.012935
+cle_top_eco3,setup_slack_ns,0.010567
 cle_top_eco3,synth_cells,48044
-cle_top_eco3,timed_endpoints,64956
-cle_top_eco3,wire_length_um,765109
+cle_top_eco3,timed_endpoints,64958
+cle_top_eco3,wire_length_um,765108
