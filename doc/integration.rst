@@ -87,6 +87,30 @@ flop that holds a record open is spliced into scan chain 17, which is one
 flop longer and now inverts (Scan). The spare lists mark the ten cells that
 ECO 3 uses.
 
+No pin was added or removed, and one timing arc was removed. The table
+compares the top's Liberty views of ECO 3 with Release 2.2's, both written
+by ``make handoff`` in the development build of commit 951e31a
+(``scripts/lib_compare.py``). Every arc that is not listed moved by 0.93 ps
+or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins and arcs
+     - Change at SS, TT, FF
+     - Cause
+   * - core_rst_n, recovery (setup_rising) to m_axis_aclk, func
+     - removed
+     - The m side's reset synchronizer now clears from the core's own, so
+       core_rst_n reaches no m_axis_aclk flop directly. Its recovery to
+       ring_clk stays, through the PLL registers' reset
+   * - core_rst_n, setup to scan_clk, shift
+     - -65.1 ps, -84.0 ps, -77.4 ps
+     - The same path was the longest from core_rst_n in shift
+   * - ring_in_data[2] and [3], setup to ring_clk and to scan_clk
+     - +1.5 ps at SS, under 1 ps at TT and FF
+     - Rerouted wires
+
 Outline and notch
 -----------------
 
