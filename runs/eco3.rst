@@ -302,3 +302,23 @@ chains::
    scan_chains: 107956 of 107956 scan flops on 20 chains, 543 spare flops outside them
    scan: chain 17: 3741 flops, inversion 1, 2328 bits checked, 0 wrong, 0 unknown: pass
    SCAN SHIFT PASS
+
+DRC where the ECO changed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC checks 437 of the die's 2,183 windows of 10 um. Besides the
+whole run's own draw, two more draws were run on the development build
+after the splice (``signoff run signoff/cle_top_eco3.toml --only drc --seed
+101`` and ``--seed 202``, ``-j 4`` each, about 6,100 s each), and each passed
+with no judged marker (166,514 and 164,960 markers in the 15 rules that
+stock blocks break too). ``scripts/drc_window_cover.py`` against ECO 2's
+routed DEF found the 33 changed nets in 20 windows::
+
+   cover: 13 of the 20 windows with a changed segment were checked: ...   (the whole development run's draw)
+   cover: 16 of the 20 windows with a changed segment were checked: ...   (seed 101)
+   cover: 15 of the 20 windows with a changed segment were checked: ...   (seed 202)
+   cover: 19 of the 20 windows with a changed segment were checked in 3 draws; not checked (column, row): (38, 6)
+
+Window (38, 6), from (379, 60) to (389, 70) um near cluster 03, was in none of the
+three draws.
+
