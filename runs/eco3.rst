@@ -279,12 +279,58 @@ differently (+12.9 ps before). The plan's aim of Release 2.2's margin is
 missed by 16.9 ps. The path meets timing with the 21 ps of uncertainty and
 5% OCV, so the layout stays.
 
-The control mutant that survives is 91,
-``cle_egress.v:185``, ``last_held`` stuck at 1 in ``~last_held``, which
-gives back Release 2.2's out_empty. The top bench has no run with an
-m_axis reset while a record's last beat is held. The shell's ``result_lost``
-check catches it (its mutant "egress out_empty high with a pushed last beat
-not yet counted" is killed by that check).
+The control mutant that survives is 91, ``cle_egress.v:185``,
+``last_held`` stuck at 1 in ``~last_held``. out_empty then rises only on the
+edge after a record is counted and stays low while the FIFO is idle. The
+drain reads out_empty in two places. In its last state the mutant gives the
+same edge as the design. In the abort, an m_axis reset's request that
+arrives while the FIFO is empty and no last beat is held reaches the drain
+one clk_core edge sooner, because in the design core_stop clears out_empty
+on the next edge anyway. Only the edge on which an aborted drain ends moves,
+and the top bench, which reads STATUS over the 100 MHz ring, does not
+resolve one clk_core edge (this is reasoned from the RTL, not proved). The
+shell's ``egress`` check kills it, since out_empty must
+be high once the FIFO has drained ("out_empty low after the drain"), and
+the shell's mutant list holds it from ECO 3's fourth patch on. The shell's
+``result_lost`` check passes with it, and kills another mutant, out_empty
+without ``last_held`` (Release 2.2's out_empty).
+
+Last beats in the top bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3's fourth patch (``eco/eco3/4-last-beats-bench.patch``) adds the
+failing case of item 1 to the resets run of the top bench's copy. The sink
+takes a record up to its last beat, or its last two, and then holds tready
+low for 150 m_axis_aclk cycles, with the next beat on offer.
+m_axis_aresetn is then low for 4 cycles (one beat left) or 7 (two left),
+and 500 cycles later STATUS must read 0x0008 and RECORDS must not count the
+record. ``tb/run_bench.sh`` in the patched copy gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Resets run
+   * - ECO 3
+     - BENCH PASS, all 12 runs pass
+   * - Release 2.2's egress and clock and reset (ECO 3's copy otherwise)
+     - BENCH FAIL, ``STATUS = 0000, expected 0008`` with one and with two
+       beats left
+   * - ECO 3 with out_empty as in Release 2.2
+     - BENCH FAIL, the same two lines
+   * - ECO 3 with mutant 91
+     - BENCH PASS, all 12 runs pass
+
+With the patch, ``signoff run signoff/cle_top_eco3.toml --only
+bench,mutants,coverage,gatesim -j 4`` on the development build passed all
+four checks: bench 19 of 19 items (the runs took 49 s), gatesim 24 of 24 on
+the ECO's routed netlist, coverage 99.9% of lines and 99.3% of branches, and
+mutants 28 of 30 and 19 of 20, with the same survivors as before (7 and 16
+of the whole draw, 91 of the control draw). The bench figures that the
+record holds are unchanged (symbol 39,177 cycles). The shell's mutant check
+(``run_tests.py mutants`` in the patched copy) ran 47 mutants with no
+unexpected outcome in 1,459 s, and the egress check killed mutant 91's edit
+in 16.2 s.
 
 Own checks
 ~~~~~~~~~~
