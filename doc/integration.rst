@@ -89,8 +89,8 @@ ECO 3 uses.
 
 No pin was added or removed, and one timing arc was removed. The table
 compares the top's Liberty views of ECO 3 with Release 2.2's, both written
-by ``make handoff`` in the development build of commit 951e31a
-(``scripts/lib_compare.py``). Every arc that is not listed moved by 0.93 ps
+by ``make handoff`` in Release 2.3's release build of commit 70c1f7a
+(`Release 2.3 <../runs/release-2.3.rst>`_, ``scripts/lib_compare.py``). Every arc that is not listed moved by 0.93 ps
 or less.
 
 .. list-table::

@@ -452,3 +452,30 @@ routing.
      - none after the ECO's detailed routing
      - 0 (deck and router)
      - 216,678 um2 die, 11,438 um2 cells
+   * - `Release 2.3 <release-2.3.rst>`_
+     - cle_part
+     - whole sign-off at the release bars on commit 70c1f7a, SIGNOFF PASS, 29 checks, record 19 of 19
+     - +15.0 ps
+     - 0
+     - +4.2 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 30,297 um2 die, 13,983 um2 cells
+   * - `Release 2.3 <release-2.3.rst>`_
+     - cle_top
+     - whole sign-off at the release bars on commit 70c1f7a, SIGNOFF PASS, 30 checks, record 19 of 19
+     - +27.6 ps
+     - 0
+     - +10.6 ps
+     - none after detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
+   * - `Release 2.3 <release-2.3.rst>`_
+     - cle_top_eco3
+     - whole sign-off at the release bars on commit 70c1f7a, SIGNOFF PASS, 31 checks, goals 9 of 9; 33 nets rerouted; all 26 steps of make signoff passed, hand-off passed
+     - +10.6 ps
+     - 0
+     - +10.6 ps
+     - none after the ECO's detailed routing
+     - 0 (deck and router)
+     - 216,678 um2 die, 11,438 um2 cells
