@@ -353,18 +353,24 @@ DRC where the ECO changed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's DRC checks 437 of the die's 2,183 windows of 10 um. Besides the
-whole run's own draw, two more draws were run on the development build
+whole run's own draw, three more draws were run on the development build
 after the splice (``signoff run signoff/cle_top_eco3.toml --only drc --seed
-101`` and ``--seed 202``, ``-j 4`` each, about 6,100 s each), and each passed
-with no judged marker (166,514 and 164,960 markers in the 15 rules that
-stock blocks break too). ``scripts/drc_window_cover.py`` against ECO 2's
-routed DEF found the 33 changed nets in 20 windows::
+101``, ``--seed 202`` and ``--seed 303``, ``-j 4`` each, 4,235 to about
+6,100 s each), and each passed with no judged marker (166,514, 164,960 and
+168,078 markers in the 15 rules that stock blocks break too). A fourth,
+``--seed 404``, was stopped once seed 303's windows were written, because
+they already held the last unchecked window. ``scripts/drc_window_cover.py``
+against ECO 2's routed DEF found the 33 changed nets in 20 windows::
 
    cover: 13 of the 20 windows with a changed segment were checked: ...   (the whole development run's draw)
    cover: 16 of the 20 windows with a changed segment were checked: ...   (seed 101)
    cover: 15 of the 20 windows with a changed segment were checked: ...   (seed 202)
-   cover: 19 of the 20 windows with a changed segment were checked in 3 draws; not checked (column, row): (38, 6)
+   cover: 15 of the 20 windows with a changed segment were checked: ...   (seed 303)
+   cover: 20 of the 20 windows with a changed segment were checked in 4 draws; not checked (column, row): none
 
-Window (38, 6), from (379, 60) to (389, 70) um near cluster 03, was in none of the
-three draws.
-
+Window (38, 6), from (379, 60) to (389, 70) um near cluster 03, was first
+checked in seed 303's draw. The development build's routed DEF of the ECO's
+top is byte for byte the release build's, and its GDS differs from the
+release's only in the dates of its library and structure records (a
+one-off record-by-record comparison of the two files, 21,181,572 records,
+407 differing in dates alone), so these draws judge the released layout.

@@ -177,14 +177,15 @@ setup to scan_clk in shift falls by 65.1, 84.0 and 77.4 ps at SS, TT and
 FF, ring_in_data[2] and [3] move by up to 1.5 ps at SS, and every other arc
 by 0.93 ps or less.
 
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
+DRC of the changed wires
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run's DRC draw of the ECO's top is the same as the development run's,
 so 13 of the 20 windows that hold a changed wire were checked in it
-(``scripts/drc_window_cover.py`` on this build). With the two extra draws of
-the development build, 19 of the 20 were checked, and window (38, 6) near
-cluster 03 was in none.
+(``scripts/drc_window_cover.py`` on this build). Three extra draws of the
+development build, whose ECO layout is the release's (`ECO 3 <eco3.rst>`_,
+DRC where the ECO changed wires), checked the other seven with no judged
+marker.
 
 The second run
 --------------
